@@ -71,6 +71,8 @@ module hfg_device
   int          answer_delay_max = 3;
   bit          answer_in_order = 0;
   bit          answer_hold = 0;
+  bit          absent_first = 0;
+  bit          wb_hold = 0;
   bit          stale_hold = 0;
   int          stale_release_after = 0;
   int          request_percent = 0;
@@ -92,6 +94,7 @@ module hfg_device
   int          next_request_tag = 0;
   bit          reset_done_seen = 0;
   int          new_snoops = 0;
+  int          stale_leads = 0;
   longint      snoops_received = 0;
   longint      reports_received = 0;
   longint      stale_answers = 0;
@@ -420,13 +423,14 @@ module hfg_device
     foreach (snoops[i]) begin
       if (snoops[i].resolved && !snoops[i].wait_writeback && snoops[i].ready_cycle <= cycle) begin
         if (snoops[i].stale) begin
-          if (!stale_hold || new_snoops >= stale_release_after) return i;
+          if (!stale_hold || new_snoops >= stale_release_after || stale_leads == 0) return i;
         end else if (snoops[i].bogus || !answer_hold) begin
           choices.push_back(i);
         end
       end
     end
     if (choices.size() == 0) return -1;
+    if (absent_first) foreach (choices[i]) if (!snoops[choices[i]].present) return choices[i];
     if (answer_in_order) return choices[0];
     return choices[$urandom_range(choices.size() - 1, 0)];
   endfunction
@@ -449,6 +453,7 @@ module hfg_device
     grant_requests.delete();
     reset_done_seen = 0;
     new_snoops = 0;
+    stale_leads = answer_active ? 1 : 0;
   endfunction
 
   // Bogus answer naming an in-flight entry with no snoop outstanding
@@ -499,6 +504,7 @@ module hfg_device
         answer = snoops[index];
         snoops.delete(index);
         answer_active = 1;
+        if (answer.stale) stale_leads++;
       end
     end
     snprsp_valid <= answer_active;
@@ -507,7 +513,7 @@ module hfg_device
     snprsp_line <= answer_active ? answer.data : '0;
 
     // Head of the writeback queue stays on wb_* until accepted
-    if (evictions.size() != 0) begin
+    if (evictions.size() != 0 && !(wb_hold && !wb_valid)) begin
       wb_valid <= 1'b1;
       wb_addr <= {evictions[0].line, 5'b00000, evictions[0].marker};
       wb_line <= evictions[0].data;

@@ -44,7 +44,7 @@ package hfg_ref_pkg;
     int          acks_before;
   } grant_t;
 
-  // Gateway state as the specification defines it, kept in RX order
+  // Gateway state, kept in RX order
   forward_t   forwards[int];
   int         line_forwards[logic [39:0]];
   writeback_t writebacks[int];

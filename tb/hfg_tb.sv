@@ -507,13 +507,12 @@ module hfg_tb;
     check_counters();
     note($sformatf("%0d answers checked", answers));
     if (!failed) $display("BENCH PASS");
-    finished = 1;
     $finish;
   endtask
 
   // Power-up: every reset asserted with clocks running, then released
   task automatic bring_up();
-    cycles(8);
+    cycles(16);
     host.tx_checking = 1;
     device.checking = 1;
     device.in_core_reset = 1;
@@ -539,8 +538,6 @@ module hfg_tb;
 
   task automatic finish_core_reset();
     longint start = cycle;
-    while (cycle < core_release_cycle + SWEEP_CYCLES - 1) @(posedge core_clk);
-    core_quiet_check = 0;
     while (!device.reset_done_seen || host.expect_gateway_init || host.awaiting_host_init || recovery ||
            device.evictions.size() != 0) begin
       @(posedge core_clk);
@@ -550,7 +547,7 @@ module hfg_tb;
   endtask
 
   // Core reset alone, asserted between clock edges
-  task automatic core_reset_pulse(int hold, bit stop_receive_clock);
+  task automatic core_reset_pulse(int hold);
     mix_running = 0;
     host.rx_enable = 0;
     device.quiet = 1;
@@ -608,6 +605,7 @@ module hfg_tb;
     $display("FIGURE rx_to_snoop_cycles %0.2f", worst);
 
     // Read-hit stream, host kept ahead of the gateway
+    device.answer_in_order = 1;
     host.response_cycles.delete();
     window_start = cycle;
     while (cycle < window_start + 1400) begin
@@ -644,6 +642,7 @@ module hfg_tb;
     $display("FIGURE fwd_per_cycle %0.4f", rate);
 
     // Realistic mix
+    device.answer_in_order = 0;
     device.answer_delay_min = 0;
     device.answer_delay_max = 12;
     device.snpreq_ready_percent = 95;
@@ -686,8 +685,7 @@ module hfg_tb;
       fail("east channel moved while only idle flits arrive");
     csr_expect(CSR_STATUS, status_value(1, 0), '1, "STATUS");
     csr_expect(CSR_ERROR, '0, '1, "ERROR");
-    $display("BENCH PASS");
-    finished = 1;
+    if (!failed) $display("BENCH PASS");
     $finish;
   endtask
 
@@ -698,7 +696,6 @@ module hfg_tb;
     logic [39:0] line;
     int tags[$];
     int tag;
-    int serial;
     int fill;
     longint start;
     limit_cycles = 90000;
@@ -720,10 +717,24 @@ module hfg_tb;
       foreach (lines[i]) tags.push_back(forward(lines[i], random_op()));
       cycles(250);
       foreach (tags[i]) if (!forwards.exists(tags[i])) fail("drop-flagged answer left before its writeback");
-      host.send_wb_credits(1);
-      cycles(100);
-      host.send_wb_credits(3);
-      wait_forwards_done();
+      // Credit returns one at a time, then several in one flit
+      if (round == 0) begin
+        host.send_wb_credits(1);
+        cycles(100);
+        host.send_wb_credits(3);
+      end else if (round == 1) begin
+        host.send_wb_credits(2);
+        host.send_wb_credits(1);
+        host.send_wb_credits(1);
+      end else begin
+        host.send_wb_credits(3);
+        host.send_wb_credits(1);
+      end
+      start = cycle;
+      while (forwards.num() != 0) begin
+        @(posedge core_clk);
+        if (cycle - start > 1000) fail("writebacks not sent although their credits were returned");
+      end
     end
 
     // A full tracker of writebacks without credit, released one credit at a time
@@ -875,6 +886,7 @@ module hfg_tb;
 
   // Full tables and back-pressure on every east channel
   task automatic test_stalls();
+    logic [39:0] bank_lines[$];
     longint start;
     longint snoops;
     longint reports;
@@ -920,6 +932,27 @@ module hfg_tb;
     end
     device.answer_hold = 0;
     wait_forwards_done();
+    acquire(pool[0:179], 1);
+
+    // Absent answers on the upper in-flight entries arrive back to back while writebacks of the
+    // same bank take L0 first and fill its update buffer
+    note("parked absent answers behind writebacks");
+    make_pool(bank_lines, 40, 0, 1);
+    acquire(bank_lines, 1);
+    device.answer_hold = 1;
+    for (int i = 0; i < 48; i++) void'(forward(pool[i], OP_RDSHARED));
+    while (device.outstanding_snoops() < 48) @(posedge core_clk);
+    device.wb_hold = 1;
+    for (int i = 0; i < 16; i++) void'(forward(bank_lines[i], OP_RDSHARED));
+    for (int i = 0; i < 16; i++) void'(device.evict_line(bank_lines[i]));
+    while (device.outstanding_snoops() < 64) @(posedge core_clk);
+    device.wb_hold = 0;
+    wait_writebacks_accepted();
+    for (int i = 16; i < 40; i++) void'(device.evict_line(bank_lines[i]));
+    device.absent_first = 1;
+    device.answer_hold = 0;
+    wait_forwards_done();
+    device.absent_first = 0;
     acquire(pool[0:179], 1);
 
     note("snpreq_ready patterns under bursts of snoops");
@@ -1033,9 +1066,11 @@ module hfg_tb;
     note("snooped invalidates over random banks");
     burst_rate(pool, rate);
     $display("FIGURE snoop_per_cycle %0.3f", rate);
+    if (rate < 0.999) fail("snooped forwards over random banks below one per cycle");
     note("snooped invalidates in one bank");
     burst_rate(bank_lines, rate);
     $display("FIGURE one_bank_per_cycle %0.3f", rate);
+    if (rate < 0.499) fail("snooped forwards in one bank below one every two cycles");
     acquire(pool, 0);
     acquire(bank_lines, 1);
 
@@ -1082,6 +1117,10 @@ module hfg_tb;
 
   // Every register, strobes, channel order and unmapped addresses
   task automatic test_csr();
+    logic [39:0] bank_lines[$];
+    logic [39:0] line;
+    int count;
+    bit reading;
     real done_ns;
     logic [31:0] data;
     logic [1:0] response;
@@ -1198,6 +1237,43 @@ module hfg_tb;
     device.answer_hold = 0;
     wait_forwards_done();
 
+    // Table reads through the CSRs share the SRAM port with parked absent answers
+    note("in-flight table reads during absent answers");
+    make_pool(bank_lines, 128, -1, 1);
+    acquire(bank_lines, 1);
+    reading = 1;
+    fork
+      while (reading) begin
+        csr_write(CSR_IFT_INDEX, 32'(random_range(0, 63)), 4'hF, 0);
+        do csr_read(CSR_IFT_DATA0, data); while (!data[31] && reading);
+      end
+      begin
+        for (int round = 0; round < 8; round++) begin
+          device.answer_hold = 1;
+          device.wb_hold = 1;
+          count = 0;
+          for (int i = 0; i < 48; i++) if (forward(bank_lines[(16 * round + i) % 128], OP_RDSHARED) >= 0) count++;
+          while (device.outstanding_snoops() < count) @(posedge core_clk);
+          for (int i = 0; i < 16; i++) begin
+            line = pool[(16 * round + i) % 80];
+            if (device.cache.exists(line) && forward(line, OP_RDSHARED) >= 0) begin
+              void'(device.evict_line(line));
+              count++;
+            end
+          end
+          while (device.outstanding_snoops() < count) @(posedge core_clk);
+          device.wb_hold = 0;
+          wait_writebacks_accepted();
+          device.absent_first = 1;
+          device.answer_hold = 0;
+          wait_forwards_done();
+          device.absent_first = 0;
+          acquire(pool[0:79], 1);
+        end
+        reading = 0;
+      end
+    join
+
     note("tracker entries in STATUS");
     host.acks_enabled = 0;
     for (int i = 40; i < 45; i++) void'(device.evict_line(pool[i]));
@@ -1221,11 +1297,9 @@ module hfg_tb;
   task automatic test_errors();
     logic [39:0] set_lines[$];
     logic [39:0] line;
+    bit used[int];
     int tag;
-    int serial;
     int entry;
-    int expected = 0;
-    logic [31:0] data;
     limit_cycles = 60000;
     bring_up();
     clear_counters();
@@ -1252,19 +1326,41 @@ module hfg_tb;
     csr_expect(CSR_PROTOCOL_ERRORS, 32'd5, '1, "PROTOCOL_ERRORS");
     csr_write(CSR_ERROR, 32'h1, 4'hF, 0);
 
+    // Acknowledgments to free entries, then to entries that are already acknowledged
     note("writeback acknowledgments naming no valid entry");
     drain();
-    host.send_error(wback_message(5'd7, pool[9]));
-    cycles(60);
-    csr_expect(CSR_ERROR, 32'h4, '1, "ERROR after a WbAck to a free entry");
+    for (int id = 0; id < 32; id++) host.send_error(wback_message(5'(id), pool[9]));
+    cycles(80);
+    csr_expect(CSR_ERROR, 32'h4, '1, "ERROR after acknowledgments to free entries");
+    csr_expect(CSR_PROTOCOL_ERRORS, 32'(count_errors), '1, "PROTOCOL_ERRORS");
+    csr_write(CSR_ERROR, 32'h4, 4'hF, 0);
+    host.acks_enabled = 0;
+    for (int i = 40; i < 44; i++) void'(device.evict_line(pool[i]));
+    while (host.acks.size() < 4) @(posedge core_clk);
+    used.delete();
+    foreach (entry_serial[id]) if (!(writebacks[entry_serial[id]].acked && writebacks[entry_serial[id]].done)) used[id] = 1;
+    for (int id = 0; id < 32; id++) if (!used.exists(id)) host.send_error(wback_message(5'(id), pool[9]));
+    cycles(80);
+    csr_expect(CSR_ERROR, 32'h4, '1, "ERROR after acknowledgments to free entries beside busy ones");
+    csr_write(CSR_ERROR, 32'h4, 4'hF, 0);
+    device.cmp_stall = 1;
+    host.acks_enabled = 1;
+    while (host.acks.size() != 0 || host.plain.size() != 0) @(posedge core_clk);
+    cycles(40);
+    foreach (used[id]) host.send_error(wback_message(5'(id), pool[9]));
+    cycles(80);
+    csr_expect(CSR_ERROR, 32'h4, '1, "ERROR after second acknowledgments");
+    csr_expect(CSR_PROTOCOL_ERRORS, 32'(count_errors), '1, "PROTOCOL_ERRORS");
+    device.cmp_stall = 0;
+    drain();
     void'(device.evict_line(pool[10]));
     drain();
-    serial = writeback_serial - 1;
-    entry = writebacks[serial].entry;
+    entry = writebacks[writeback_serial - 1].entry;
     host.send_error(wback_message(5'(entry), pool[10]));
     cycles(60);
-    csr_expect(CSR_PROTOCOL_ERRORS, 32'd7, '1, "PROTOCOL_ERRORS after a second WbAck");
+    csr_expect(CSR_PROTOCOL_ERRORS, 32'(count_errors), '1, "PROTOCOL_ERRORS after an acknowledgment to a freed entry");
     csr_write(CSR_ERROR, 32'h4, 4'hF, 0);
+    acquire(pool, 1);
 
     note("snoop answer with no snoop outstanding");
     tag = forward(pool[11], OP_RDSHARED);
@@ -1288,7 +1384,7 @@ module hfg_tb;
     wait_forwards_done();
     drain();
     csr_expect(CSR_ERROR, 32'h2, '1, "ERROR after a grant to a full set");
-    csr_expect(CSR_PROTOCOL_ERRORS, 32'd9, '1, "PROTOCOL_ERRORS");
+    csr_expect(CSR_PROTOCOL_ERRORS, 32'(count_errors), '1, "PROTOCOL_ERRORS");
     csr_write(CSR_ERROR, 32'h2, 4'hF, 0);
     csr_expect(CSR_ERROR, 32'h0, '1, "ERROR cleared");
 
@@ -1388,7 +1484,7 @@ module hfg_tb;
       stale = device.stale_answers;
       recovery_snoops = seen_recovery_snoops;
       note($sformatf("core reset with %0d snoops at the device", device.outstanding_snoops()));
-      core_reset_pulse(40, 0);
+      core_reset_pulse(40);
 
       // Recovery: forwards straight after the host initialization
       while (!hfg_ref_pkg::host_init_sent) @(posedge core_clk);
@@ -1434,7 +1530,6 @@ module hfg_tb;
 
   // core_rst_n while rx_fclk is stopped: no stale flit may be replayed
   task automatic test_core_reset_stopped();
-    logic [31:0] data;
     int tag;
     limit_cycles = 60000;
     bring_up();
@@ -1460,14 +1555,13 @@ module hfg_tb;
     rx_clock_run = 0;
     note("rx_fclk stopped");
     cycles(20);
-    core_reset_pulse(40, 1);
-    while (cycle < core_release_cycle + SWEEP_CYCLES - 1) @(posedge core_clk);
-    core_quiet_check = 0;
+    core_reset_pulse(40);
+    csr_expect(CSR_STATUS, 32'h2, 32'h7, "STATUS during the tag sweep");
     while (!device.reset_done_seen || host.expect_gateway_init) @(posedge core_clk);
     cycles(300);
     csr_expect(CSR_ERROR, '0, '1, "ERROR with rx_fclk stopped");
     csr_expect(CSR_PROTOCOL_ERRORS, '0, '1, "PROTOCOL_ERRORS with rx_fclk stopped");
-    csr_expect(CSR_STATUS, 32'h1, 32'h7, "STATUS with rx_fclk stopped");
+    csr_expect(CSR_STATUS, status_value(0, 0), 32'h7, "STATUS with rx_fclk stopped");
     rx_clock_run = 1;
     note("rx_fclk running again");
     finish_core_reset();

@@ -97,7 +97,6 @@ package hfg_tb_pkg;
   real    period_ns = 0.941;
   longint cycle = 0;
   bit     failed = 0;
-  bit     finished = 0;
   longint progress_cycle = 0;
 
   function automatic string stamp();
