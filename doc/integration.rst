@@ -137,8 +137,11 @@ waits for the grant-installed report before it uses a granted line. It keeps eac
 the writeback-done report, requests that line again only after that report, and never holds ``cmp_ready``
 low while it waits on another interface. For home it means that it sends forwards and grants only against
 the block's queue credits, keeps one forward of a line open at a time, and acknowledges a writeback only
-after it has completed the earlier forwards of that line and before it grants the line again. After a core
-reset home re-issues what the block lost. The block counts a broken rule that it can see as a protocol error
+after it has completed the earlier forwards of that line and before it grants the line again. To sustain
+one forward per cycle, the link and host must bring the next forward to the RX pins within about 5.6 core
+cycles of the TX flit that returned its credit, with ``CREDIT_BATCH`` at its reset value of 2
+(Forecourt-HFG specification, section TX budget and throughput). After a core reset home re-issues what the
+block lost. The block counts a broken rule that it can see as a protocol error
 in its registers.
 
 Supplies

@@ -304,12 +304,13 @@ keep these rules. The testbench's device and host models keep the device and hom
    * - Rule
      - The gateway
    * - G1
-     - presents a snoop on ``snpreq_*`` only after every grant-installed report made before it has been
-       transferred on ``cmp_*``. A report is made before a snoop when its grant was ahead of the snoop's
-       forward in RX order. If the last such report transfers at edge E, ``snpreq_valid`` rises at edge E+1
+     - presents a snoop on ``snpreq_*`` only after every grant-installed report of the same set made before
+       it has been transferred on ``cmp_*``. The set of a line is its address bits [9:0]. A report is made
+       before a snoop when its grant was ahead of the snoop's forward in RX order. If the last such report transfers at edge E, ``snpreq_valid`` rises at edge E+1
        at the earliest, so the snoop transfers at E+2 at the earliest. Grant-refused, reset-done and
        writeback-done reports do not hold snoops. A waiting snoop holds the output register with
-       ``snpreq_valid`` low, and snoops keep the order of their forwards.
+       ``snpreq_valid`` low, and snoops keep the order of their forwards, so the snoops behind it wait too.
+       Reports of other sets never hold a snoop.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +467,7 @@ returns 0 and a write is ignored. The write strobes select the bytes written.
    * - 0x00C
      - CONFIG
      - RW
-     - 0x0000_0004
+     - 0x0000_0002
      - [3:0] CREDIT_BATCH, the pending queue credits that send a credit return. 0 acts as 1.
    * - 0x010
      - FORWARDS
@@ -593,8 +594,11 @@ specification, section Lookup pipeline, gives the decisions that these outcomes 
      - They keep RX order. The second sees the first one's state change, so after a RdOwn or Inv it misses.
    * - grant and forward of one line
      - They keep RX order. A snoop that the forward sends waits on ``snpreq_*`` until the edge after the
-       grant-installed report has been transferred on ``cmp_*`` (G1). A grant of another line that was ahead
-       of the forward holds the snoop in the same way.
+       grant-installed report has been transferred on ``cmp_*`` (G1). A grant of another line of the same
+       set that was ahead of the forward holds the snoop in the same way. A grant of another set does not.
+   * - grant while ``cmp_ready`` is low
+     - A grant takes a grant report slot at L0. Once the slots are full, the grant waits at the head of
+       the RX queue until a report transfers, and the forwards and grants behind it wait too, in RX order.
    * - grant into a full set
      - An accepted writeback passes L0 before any grant, so a writeback of the set accepted before the
        grant's L0 cycle frees its way first. A grant that still finds four valid ways is refused with a

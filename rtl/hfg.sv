@@ -159,6 +159,7 @@ module hfg
   logic                                grant_refused;
   logic [1:0]                          grant_state;
   logic [9:0]                          grant_tag;
+  logic [9:0]                          grant_set;
   logic                                ev_forward;
   logic                                ev_tracker_hit;
   logic                                grant_error;
@@ -241,7 +242,7 @@ module hfg
   logic                                ev_writeback;
   logic                                wb_active;
   logic                                cmp_active;
-  logic [3:0]                          installed_waiting;
+  logic [2:0]                          installed_ahead;
   logic                                installed_sent;
 
   // Buffers and TX
@@ -469,6 +470,7 @@ module hfg
     .grant_refused       (grant_refused),
     .grant_state         (grant_state),
     .grant_tag           (grant_tag),
+    .grant_set           (grant_set),
     .ev_forward          (ev_forward),
     .ev_tracker_hit      (ev_tracker_hit),
     .grant_error         (grant_error),
@@ -597,7 +599,7 @@ module hfg
     .snoop_push         (snoop_push),
     .snoop              (snoop),
     .snoop_free         (snoop_free),
-    .installed_waiting  (installed_waiting),
+    .installed_ahead    (installed_ahead),
     .installed_sent     (installed_sent),
     .answer_query       (answer_query),
     .answer_outstanding (answer_outstanding),
@@ -653,8 +655,10 @@ module hfg
     .grant_refused     (grant_refused),
     .grant_state       (grant_state),
     .grant_tag         (grant_tag),
+    .grant_set         (grant_set),
     .grant_free        (grant_free),
-    .installed_waiting (installed_waiting),
+    .snoop_set         (snoop.line[9:0]),
+    .installed_ahead   (installed_ahead),
     .installed_sent    (installed_sent),
     .done_count        (done_count),
     .done_index        (done_index),

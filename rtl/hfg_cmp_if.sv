@@ -19,10 +19,12 @@ module hfg_cmp_if
   input  logic             grant_refused,
   input  logic [1:0]       grant_state,
   input  logic [9:0]       grant_tag,
+  input  logic [9:0]       grant_set,
   output logic             grant_free,
 
-  // Grant-installed reports made and not yet sent, as they stand after this edge, and one sent
-  output logic [3:0]       installed_waiting,
+  // Grant-installed reports that a snoop pushed at L2 waits for, as they stand after this edge, and one sent
+  input  logic [9:0]       snoop_set,
+  output logic [2:0]       installed_ahead,
   output logic             installed_sent,
 
   // Writeback-done reports of one flit, in slot order
@@ -37,6 +39,11 @@ module hfg_cmp_if
 );
 
   localparam int ORDER_BITS = 6;
+
+  // Size the installed list for the grant slots and the prefetch and output stages. The report that left at
+  // the last edge needs no entry of its own, because the prefetch stage then holds an installed report only if
+  // that edge popped it, and the slot freed by that pop cannot hold a listed report yet.
+  localparam int INSTALLED_ENTRIES = GRANT_SLOTS + 2;
 
   // The order queue holds one token a report, a grant token or the tracker entry of a writeback-done report
   typedef struct packed {
@@ -57,6 +64,7 @@ module hfg_cmp_if
   logic [5:0]                      push_amount;
   logic                            staged_grant;
   grant_report_t                   staged_report;
+  logic [9:0]                      staged_set;
   logic                            stage_clk;
   logic [4:0]                      offset_valid;
   token_t [4:0]                    offset_token;
@@ -97,7 +105,16 @@ module hfg_cmp_if
   logic                            prefetch_data_clk;
   logic                            prefetch_open;
   logic                            staged_installed;
-  logic [3:0]                      installed_pending;
+  logic [INSTALLED_ENTRIES-1:0]    installed_valid;
+  logic [INSTALLED_ENTRIES-1:0][9:0] installed_set;
+  logic [INSTALLED_ENTRIES-1:0]    shifted_valid;
+  logic [INSTALLED_ENTRIES-1:0][9:0] shifted_set;
+  logic [INSTALLED_ENTRIES-1:0]    installed_insert;
+  logic [INSTALLED_ENTRIES-1:0]    set_match;
+  logic                            staged_match;
+  logic [2:0]                      ahead_listed;
+  logic                            installed_shift;
+  logic                            installed_clk;
   logic                            pop_order;
   logic                            transfer;
   logic                            sent_done;
@@ -108,6 +125,19 @@ module hfg_cmp_if
   logic                            valid_clk;
   logic                            read_clk;
   logic                            control_clk;
+
+  // Find the position, from 1, of the last entry present
+  function automatic logic [2:0] last_position(input logic [INSTALLED_ENTRIES-1:0] present);
+    logic [2:0] result;
+
+    result = 3'd0;
+    for (int entry = 0; entry < INSTALLED_ENTRIES; entry++) begin
+      if (present[entry]) begin
+        result = 3'(entry + 1);
+      end
+    end
+    return result;
+  endfunction
 
   // Line up this cycle's tokens, the writeback-done reports first and then the grant report
   always_comb begin
@@ -151,6 +181,7 @@ module hfg_cmp_if
   always_ff @(posedge stage_clk) begin
     offset_token  <= line_token;
     staged_report <= '{refused: grant_refused, state: grant_state, tag: grant_tag};
+    staged_set    <= grant_set;
   end
 
   // Write the tokens at the one-hot write position and the four after it, one offset reaching each slot
@@ -346,12 +377,53 @@ module hfg_cmp_if
   assign order_count = order_pushed - order_popped;
   assign grant_committed = grant_taken - grant_read_count;
   assign active = cmp_valid || prefetch_valid || (order_count != '0) || (grant_committed != 3'd0) || next_reset
-                  || (push_count != 3'd0) || (installed_pending != 4'd0);
+                  || (push_count != 3'd0) || (installed_valid != '0);
 
-  // Count the grant-installed reports from the cycle after L2 made them to the cycle after they left, for the
-  // snoop port, which presents no snoop while one made before it still waits
+  // Keep the set of each grant-installed report, oldest first, from the cycle after L2 made it to the cycle
+  // after it left. The list shifts down as a report leaves and takes the staged report above the last entry.
+  // The shift follows a copy of installed_sent, so that the set bits load that copy and not the snoop path.
   assign staged_installed = staged_grant && !staged_report.refused;
-  assign installed_waiting = installed_pending + {3'd0, staged_installed} - {3'd0, installed_sent};
+  assign shifted_valid = installed_shift ? (installed_valid >> 1) : installed_valid;
+  assign shifted_set = installed_shift ? {10'd0, installed_set[INSTALLED_ENTRIES-1:1]} : installed_set;
+  assign installed_insert = staged_installed ? (~shifted_valid & {shifted_valid[INSTALLED_ENTRIES-2:0], 1'b1}) : '0;
+
+  hfg_clock_gate u_installed_gate (
+    .clk         (clk),
+    .enable      (rst || staged_installed || installed_shift),
+    .test_enable (scan_en),
+    .gated_clk   (installed_clk)
+  );
+
+  always_ff @(posedge installed_clk) begin
+    if (rst) begin
+      installed_valid <= '0;
+    end else begin
+      installed_valid <= shifted_valid | installed_insert;
+    end
+  end
+
+  always_ff @(posedge installed_clk) begin
+    for (int entry = 0; entry < INSTALLED_ENTRIES; entry++) begin
+      installed_set[entry] <= installed_insert[entry] ? staged_set : shifted_set[entry];
+    end
+  end
+
+  // Give a snoop that L2 pushes the position of the youngest report of its set in the list as it will stand
+  // after this edge, or zero. The snoop port counts it down as each grant-installed report leaves, so a
+  // report of another set or one made after the snoop never holds it. The report that left at the last edge
+  // is taken off the position only at the end, so that the compares wait for no select.
+  always_comb begin
+    for (int entry = 0; entry < INSTALLED_ENTRIES; entry++) begin
+      set_match[entry] = installed_valid[entry] && (installed_set[entry] == snoop_set);
+    end
+  end
+
+  assign staged_match = staged_installed && (staged_set == snoop_set);
+  assign ahead_listed = staged_match ? last_position(installed_valid) + 3'd1 : last_position(set_match);
+  assign installed_ahead = (installed_sent && (ahead_listed != 3'd0)) ? ahead_listed - 3'd1 : ahead_listed;
+
+  // Check that a staged report always finds a free entry
+  assert property (@(posedge clk) disable iff (rst) !(staged_installed && shifted_valid[INSTALLED_ENTRIES-1]));
 
   hfg_clock_gate u_control_gate (
     .clk         (clk),
@@ -362,20 +434,20 @@ module hfg_cmp_if
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      write_position    <= REPORT_SLOTS'(1);
-      order_pushed      <= '0;
-      grant_write       <= 2'd0;
-      grant_taken       <= 3'd0;
-      grant_reserved    <= 1'b0;
-      installed_pending <= 4'd0;
-      installed_sent    <= 1'b0;
+      write_position  <= REPORT_SLOTS'(1);
+      order_pushed    <= '0;
+      grant_write     <= 2'd0;
+      grant_taken     <= 3'd0;
+      grant_reserved  <= 1'b0;
+      installed_sent  <= 1'b0;
+      installed_shift <= 1'b0;
     end else begin
-      grant_reserved    <= grant_reserve;
-      grant_taken       <= grant_taken + {2'd0, grant_reserved};
-      installed_pending <= installed_waiting;
-      installed_sent    <= transfer && (cmp_data[31:28] == REPORT_INSTALLED);
-      write_position    <= write_next;
-      order_pushed      <= order_pushed + ORDER_BITS'(push_count);
+      grant_reserved  <= grant_reserve;
+      grant_taken     <= grant_taken + {2'd0, grant_reserved};
+      installed_sent  <= transfer && (cmp_data[31:28] == REPORT_INSTALLED);
+      installed_shift <= transfer && (cmp_data[31:28] == REPORT_INSTALLED);
+      write_position  <= write_next;
+      order_pushed    <= order_pushed + ORDER_BITS'(push_count);
       if (staged_grant) begin
         grant_write <= grant_write + 2'd1;
       end

@@ -176,7 +176,7 @@ module hfg_csr (
   always_ff @(posedge config_clk) begin
     if (cfg_rst) begin
       axi_bresp    <= RESPONSE_OKAY;
-      credit_batch <= 4'd4;
+      credit_batch <= 4'd2;
       ift_index    <= 6'd0;
     end else begin
       axi_bresp <= write_mapped ? RESPONSE_OKAY : RESPONSE_SLVERR;

@@ -88,6 +88,7 @@ module hfg_lookup
   output logic                                 grant_refused,
   output logic [1:0]                           grant_state,
   output logic [9:0]                           grant_tag,
+  output logic [9:0]                           grant_set,
 
   // Events
   output logic                                 ev_forward,
@@ -567,6 +568,7 @@ module hfg_lookup
   assign grant_push = l2_valid && (l2_operation.kind == KIND_GRANT);
   assign grant_refused = refused;
   assign grant_tag = l2_operation.tag;
+  assign grant_set = l2_operation.line[9:0];
 
   // Register L3
   hfg_clock_gate u_l3_gate (

@@ -26,8 +26,8 @@ module hfg_snoop_if
   input  snoop_t                    snoop,
   output logic                      snoop_free,
 
-  // Grant-installed reports still waiting on cmp_*, as they stand after this edge, and one leaving
-  input  logic [3:0]                installed_waiting,
+  // Grant-installed reports that a pushed snoop waits for, as they stand after this edge, and one leaving
+  input  logic [2:0]                installed_ahead,
   input  logic                      installed_sent,
 
   // Answer check and hand-over
@@ -64,10 +64,10 @@ module hfg_snoop_if
   logic                      epoch_clk;
   logic                      transfer;
   logic                      output_held;
-  logic [3:0]                output_waiting;
-  logic [3:0]                output_waiting_next;
-  logic [3:0]                head_waiting;
-  logic [3:0]                load_waiting;
+  logic [2:0]                output_waiting;
+  logic [2:0]                output_waiting_next;
+  logic [2:0]                head_waiting;
+  logic [2:0]                load_waiting;
   logic                      valid_next;
   logic                      release_seen;
   logic                      output_load;
@@ -76,7 +76,7 @@ module hfg_snoop_if
   logic [1:0]                queue_read;
   logic [1:0]                queue_write;
   snoop_t [SNOOP_SLOTS-2:0]  queue;
-  logic [SNOOP_SLOTS-2:0][3:0] queue_waiting;
+  logic [SNOOP_SLOTS-2:0][2:0] queue_waiting;
   snoop_t                    next_request;
   logic [2:0]                committed;
   logic [2:0]                committed_base;
@@ -85,8 +85,8 @@ module hfg_snoop_if
   logic                      valid_clk;
   logic                      control_clk;
 
-  function automatic logic [3:0] count_down(input logic [3:0] count, input logic step);
-    return (step && (count != 4'd0)) ? count - 4'd1 : count;
+  function automatic logic [2:0] count_down(input logic [2:0] count, input logic step);
+    return (step && (count != 3'd0)) ? count - 3'd1 : count;
   endfunction
 
   // Flip the epoch as each core reset ends. The if form also settles an unknown power-up value in simulation.
@@ -167,14 +167,15 @@ module hfg_snoop_if
   assign line_data = answer_line;
 
   // Send snoop requests from a registered output stage backed by a small queue. Each request counts the
-  // grant-installed reports made before it that still wait on cmp_*, and snpreq_valid rises only once that
-  // count is zero. A request waiting so holds the output register, and those behind it wait in the queue.
+  // grant-installed reports on cmp_* up to the last one of its set made before it, and snpreq_valid rises
+  // only once that count is zero. A waiting request holds the output register, and those behind it wait in
+  // the queue.
   assign transfer = snpreq_valid && snpreq_ready;
   assign output_load = (!output_held || transfer) && ((queue_count != 2'd0) || snoop_push);
   assign from_queue = queue_count != 2'd0;
   always_comb begin
     next_request = snoop;
-    head_waiting = 4'd0;
+    head_waiting = 3'd0;
     for (int index = 0; index < SNOOP_SLOTS - 1; index++) begin
       if (from_queue && (queue_read == 2'(index))) begin
         next_request = queue[index];
@@ -184,10 +185,10 @@ module hfg_snoop_if
   end
 
   // Count down as each of those reports leaves
-  assign load_waiting = from_queue ? count_down(head_waiting, installed_sent) : installed_waiting;
+  assign load_waiting = from_queue ? count_down(head_waiting, installed_sent) : installed_ahead;
   assign output_waiting_next = count_down(output_waiting, installed_sent);
-  assign valid_next = output_load ? (load_waiting == 4'd0)
-                                  : (output_held && !transfer && (output_waiting_next == 4'd0));
+  assign valid_next = output_load ? (load_waiting == 3'd0)
+                                  : (output_held && !transfer && (output_waiting_next == 3'd0));
   assign snoop_free = committed < 3'(SNOOP_SLOTS - 1);
 
   hfg_clock_gate u_valid_gate (
@@ -201,7 +202,7 @@ module hfg_snoop_if
     if (rst) begin
       snpreq_valid   <= 1'b0;
       output_held    <= 1'b0;
-      output_waiting <= 4'd0;
+      output_waiting <= 3'd0;
     end else begin
       snpreq_valid   <= valid_next;
       output_held    <= output_load || (output_held && !transfer);
@@ -281,7 +282,7 @@ module hfg_snoop_if
                       - {1'b0, output_load && from_queue};
       for (int index = 0; index < SNOOP_SLOTS - 1; index++) begin
         if (snoop_push && (queue_write == 2'(index))) begin
-          queue_waiting[index] <= installed_waiting;
+          queue_waiting[index] <= installed_ahead;
         end else begin
           queue_waiting[index] <= count_down(queue_waiting[index], installed_sent);
         end

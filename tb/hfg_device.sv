@@ -47,11 +47,9 @@ module hfg_device
     logic [6:0]   id;
     logic [1:0]   op;
     logic [39:0]  line;
-    longint       seq;
     bit           stale;
     bit           bogus;
     bit           resolved;
-    bit           wait_grant;
     bit           wait_writeback;
     bit           present;
     logic [511:0] data;
@@ -106,6 +104,7 @@ module hfg_device
   bit          last_cmp_ready = 0;
   logic [31:0] last_cmp_data = '0;
   real         snpreq_times[$];
+  longint      grant_report_cycle = 0;
 
   initial begin
     snpreq_ready = 1'b0;
@@ -260,7 +259,6 @@ module hfg_device
   function automatic void resolve(int index);
     logic [39:0] line = snoops[index].line;
     snoops[index].resolved = 1;
-    snoops[index].wait_grant = 0;
     snoops[index].ready_cycle = cycle + longint'(random_range(answer_delay_min, answer_delay_max));
     if (cache.exists(line)) begin
       snoops[index].present = 1;
@@ -293,13 +291,12 @@ module hfg_device
     end
     if (answer_active && !answer.stale && !answer.bogus && answer.id == entry.id)
       fail($sformatf("snoop ID %02h issued again while its answer is on snprsp", entry.id));
-    entry.seq = snoop_seen(entry.id, entry.op, entry.line);
+    snoop_seen(entry.id, entry.op, entry.line);
     snoops_received++;
     new_snoops++;
     snpreq_times.push_back($realtime);
     snoops.push_back(entry);
-    if (grant_pending_before(entry.line, entry.seq)) snoops[snoops.size() - 1].wait_grant = 1;
-    else resolve(snoops.size() - 1);
+    resolve(snoops.size() - 1);
   endfunction
 
   function automatic void answer_taken();
@@ -372,10 +369,7 @@ module hfg_device
         cache[line].data = random_data();
         requests.delete(tag);
         line_request.delete(line);
-        foreach (snoops[i]) begin
-          if (snoops[i].wait_grant && snoops[i].line == line && !grant_pending_before(line, snoops[i].seq))
-            resolve(i);
-        end
+        grant_report_cycle = cycle;
       end
       CMP_GRANT_REFUSED: begin
         if (data[27:10] != '0) fail($sformatf("grant refused report %h has nonzero fields", data));
@@ -482,6 +476,9 @@ module hfg_device
         else ready_low_cycles = 0;
         if (ready_low_cycles > 16) fail("snprsp_ready stayed low for more than 16 cycles with an answer waiting");
       end
+
+      // A new snoop is presented unless the last one is still waiting for snpreq_ready
+      if (snpreq_valid && !(last_snpreq_valid && !last_snpreq_ready)) snoop_presented(snpreq_data[39:0]);
 
       if (cmp_valid && cmp_ready) report_taken(cmp_data);
       if (wb_valid && wb_ready) writeback_taken();

@@ -50,6 +50,11 @@ module hfg_host
     longint      ready_cycle;
   } ack_t;
 
+  typedef struct {
+    int  count;
+    real usable_ns;
+  } returned_t;
+
   // Knobs set by the tests
   bit          rx_enable = 0;
   bit          rx_junk = 0;
@@ -63,8 +68,10 @@ module hfg_host
   int          ack_delay_max = 12;
   int          wb_credits_init = 64;
   bit          wb_credit_return = 1;
-  int          credit_batch = 4;
+  int          credit_batch = CREDIT_BATCH_RESET;
+  int          credit_delay_cycles = 0;
   real         rx_half_ns = 0.5;
+  real         rx_period_ns = 1.0;
 
   // Host state
   pending_t    credited[$];
@@ -76,6 +83,8 @@ module hfg_host
   bit          queued_tags[int];
   int          credits = 0;
   int          credits_outstanding = 0;
+  returned_t   returned[$];
+  real         tx_launch_ns = 0.0;
   bit          expect_gateway_init = 1;
   bit          awaiting_host_init = 0;
   int          wb_credits_given = 0;
@@ -240,6 +249,7 @@ module hfg_host
       slots[1] = grant_message(1, 10'(1023 - junk_tag), {$urandom, 8'h22});
       junk_tag = (junk_tag + 1) % 64;
     end else if (rx_enable) begin
+      take_returned_credits();
       take_grant_requests();
       release_acks();
       for (int slot = 0; slot < 4; slot++) begin
@@ -265,10 +275,28 @@ module hfg_host
 
   // TX parsing
   function automatic void return_credits(int count);
+    returned_t entry;
+    real deadline_ns;
     if (count > credits_outstanding)
       fail($sformatf("gateway returned %0d queue credits with only %0d taken", count, credits_outstanding));
-    credits += count;
     credits_outstanding -= count;
+    if (credit_delay_cycles == 0) begin
+      credits += count;
+    end else begin
+      // Use the credit at the last RX flit captured within the delay of the TX flit's launch edge
+      deadline_ns = tx_launch_ns + credit_delay_cycles * period_ns;
+      entry.count = count;
+      entry.usable_ns = deadline_ns - rx_half_ns - rx_period_ns;
+      returned.push_back(entry);
+    end
+  endfunction
+
+  // Release credits whose delay has passed
+  function automatic void take_returned_credits();
+    while (returned.size() != 0 && $realtime > returned[0].usable_ns + 0.0005) begin
+      credits += returned[0].count;
+      void'(returned.pop_front());
+    end
   endfunction
 
   function automatic void gateway_init(logic [63:0] data);
@@ -280,6 +308,7 @@ module hfg_host
     awaiting_host_init = 1;
     credits = QUEUE_CREDITS;
     credits_outstanding = 0;
+    returned.delete();
     wb_received = 0;
     wb_credits_given = 0;
     // Messages ahead of the host's own initialization: the forward is a counted error, the
@@ -348,6 +377,8 @@ module hfg_host
     wb_owed++;
     progress();
   endfunction
+
+  always @(posedge tx_fclk) tx_launch_ns = $realtime;
 
   // TX lanes are taken at the falling edge of the forwarded clock, mid-way between launches
   always @(negedge tx_fclk) begin
@@ -436,6 +467,7 @@ module hfg_host
     queued_tags.delete();
     credits = 0;
     credits_outstanding = 0;
+    returned.delete();
     expect_gateway_init = 1;
     awaiting_host_init = 0;
     wb_credits_given = 0;

@@ -18,6 +18,7 @@ package hfg_ref_pkg;
     bit           snooped;
     logic [6:0]   snoop_id;
     real          snoop_ns;
+    longint       present_cycle;
     bit           device_answered;
     bit           present;
     logic [511:0] data;
@@ -44,6 +45,12 @@ package hfg_ref_pkg;
     int          acks_before;
   } grant_t;
 
+  typedef struct {
+    logic [9:0] set;
+    longint     seq;
+    longint     cycle;
+  } report_t;
+
   // Gateway state, kept in RX order
   forward_t   forwards[int];
   int         line_forwards[logic [39:0]];
@@ -52,6 +59,8 @@ package hfg_ref_pkg;
   int         entry_serial[int];
   int         done_order[$];
   grant_t     grants[$];
+  report_t    recent_reports[$];
+  longint     last_snoop_seq;
   int         tag_state[logic [39:0]];
   int         set_fill[logic [9:0]];
   int         snoop_forward[int];
@@ -99,6 +108,8 @@ package hfg_ref_pkg;
     entry_serial.delete();
     done_order.delete();
     grants.delete();
+    recent_reports.delete();
+    last_snoop_seq = -1;
     tag_state.delete();
     set_fill.delete();
     snoop_forward.delete();
@@ -171,14 +182,41 @@ package hfg_ref_pkg;
     return count;
   endfunction
 
-  function automatic bit grant_pending_before(logic [39:0] line, longint seq);
-    foreach (grants[i]) if (grants[i].line == line && grants[i].seq < seq && !grants[i].refused) return 1;
-    return 0;
+  // The forward that a snoop of this line answers: the oldest one still waiting for its snoop
+  function automatic int snoop_candidate(logic [39:0] line);
+    int chosen = -1;
+    longint best = 0;
+    foreach (forwards[tag]) begin
+      if (forwards[tag].line == line && !forwards[tag].snooped && forwards[tag].expect_snoop) begin
+        if (chosen < 0 || forwards[tag].seq < best) begin
+          chosen = tag;
+          best = forwards[tag].seq;
+        end
+      end
+    end
+    return chosen;
   endfunction
 
-  function automatic bit grant_outstanding(logic [39:0] line);
-    foreach (grants[i]) if (grants[i].line == line) return 1;
-    return 0;
+  // Rule G1, at the first edge that samples a snoop presented. Only grant-installed reports of the
+  // snoop's own set that were granted ahead of its forward hold it, and it may rise no earlier than
+  // the edge after the last of them transfers, so it is first sampled two edges after that transfer.
+  function automatic void snoop_presented(logic [39:0] line);
+    int chosen = snoop_candidate(line);
+    longint seq;
+    if (chosen < 0) return;
+    seq = forwards[chosen].seq;
+    forwards[chosen].present_cycle = cycle;
+    foreach (grants[i]) begin
+      if (!grants[i].refused && set_of(grants[i].line) == set_of(line) && grants[i].seq < seq)
+        fail($sformatf("snoop of line %h presented before the grant-installed report of line %h %s", line,
+                       grants[i].line, "of its set, granted ahead of it, was transferred (G1)"));
+    end
+    foreach (recent_reports[i]) begin
+      if (recent_reports[i].set == set_of(line) && recent_reports[i].seq < seq &&
+          recent_reports[i].cycle + 1 >= cycle)
+        fail($sformatf("snoop of line %h rose no later than the edge that transferred a grant-installed %s",
+                       line, "report of its set granted ahead of it (G1)"));
+    end
   endfunction
 
   // RX messages, called in RX order as the host drives them
@@ -282,9 +320,9 @@ package hfg_ref_pkg;
     end
   endfunction
 
-  function automatic longint snoop_seen(logic [6:0] id, logic [1:0] op, logic [39:0] line);
-    int chosen = -1;
-    longint best = 0;
+  function automatic void snoop_seen(logic [6:0] id, logic [1:0] op, logic [39:0] line);
+    int chosen;
+    longint seq;
     int entry = int'(id[5:0]);
     if (!epoch_known) begin
       epoch_known = 1;
@@ -294,19 +332,16 @@ package hfg_ref_pkg;
     end
     if (snoop_forward.exists(entry))
       fail($sformatf("in-flight entry %0d snooped again before its answer left on TX", entry));
-    foreach (forwards[tag]) begin
-      if (forwards[tag].line == line && !forwards[tag].snooped && forwards[tag].expect_snoop) begin
-        if (chosen < 0 || forwards[tag].seq < best) begin
-          chosen = tag;
-          best = forwards[tag].seq;
-        end
-      end
-    end
+    chosen = snoop_candidate(line);
     if (chosen < 0) begin
       fail($sformatf("snoop %s of line %h (ID %02h) with no forward that the tags or recovery would snoop",
                      op_name(op), line, id));
-      return -1;
+      return;
     end
+    seq = forwards[chosen].seq;
+    if (seq < last_snoop_seq)
+      fail($sformatf("snoop of line %h left after the snoop of a forward that followed it on RX", line));
+    last_snoop_seq = seq;
     if (forwards[chosen].op != op)
       fail($sformatf("snoop of line %h has opcode %s, forward tag %0d has %s", line, op_name(op), chosen,
                      op_name(forwards[chosen].op)));
@@ -317,7 +352,6 @@ package hfg_ref_pkg;
     forwards[chosen].snoop_ns = $realtime;
     snoop_forward[entry] = chosen;
     count_snoops++;
-    return best;
   endfunction
 
   function automatic int snoop_tag(logic [6:0] id);
@@ -488,6 +522,10 @@ package hfg_ref_pkg;
     if (done_reports < entry.acks_before)
       fail($sformatf("grant report for line %h overtook a writeback done report acknowledged before it",
                      entry.line));
+
+    // Keep the last few transfers for the G1 check
+    if (!refused) recent_reports.push_back('{set: set_of(entry.line), seq: entry.seq, cycle: cycle});
+    while (recent_reports.size() != 0 && recent_reports[0].cycle + 4 < cycle) void'(recent_reports.pop_front());
   endfunction
 
 endpackage

@@ -180,6 +180,10 @@ module hfg_tb;
     .axi_rresp   (axi_rresp)
   );
 
+  // The link and host get about 5.6 core cycles of the queue-credit loop, and the bench delays
+  // in whole core cycles
+  localparam int HOST_CREDIT_DELAY = 5;
+
   string       test_name;
   real         core_rise_ns = -1.0;
   real         cfg_rise_ns = -1.0;
@@ -371,6 +375,24 @@ module hfg_tb;
     while (device.evictions.size() != 0) begin
       @(posedge core_clk);
       if (cycle - start > 20000) fail("device writebacks never accepted");
+    end
+  endtask
+
+  // The device requests a line and the test waits for the RX flit that carries its grant
+  task automatic grant_on_lanes(logic [39:0] line);
+    longint start = cycle;
+    if (!device.request(line, 1)) fail($sformatf("device could not request line %h", line));
+    while (grant_requests.size() != 0 || host.credited.size() != 0) begin
+      @(posedge rx_fclk);
+      if (cycle - start > 2000) fail($sformatf("grant of line %h never sent", line));
+    end
+  endtask
+
+  task automatic wait_snooped(int tag, string what);
+    longint start = cycle;
+    while (!snooped(tag)) begin
+      @(posedge core_clk);
+      if (cycle - start > 100) fail($sformatf("no snoop within 100 cycles %s", what));
     end
   endtask
 
@@ -694,8 +716,12 @@ module hfg_tb;
     logic [39:0] lines[$];
     logic [39:0] set_lines[$];
     logic [39:0] line;
+    logic [39:0] granted;
+    real latency;
+    real worst;
     int tags[$];
     int tag;
+    int follower;
     int fill;
     longint start;
     limit_cycles = 90000;
@@ -834,6 +860,56 @@ module hfg_tb;
     if (!forwards.exists(tag)) fail("forward answered before the device saw its grant installed");
     device.cmp_stall = 0;
     wait_forwards_done();
+    acquire(pool, 1);
+
+    // Reports of another set never hold a snoop, even while they wait for cmp_ready
+    note("grant of another set ahead of a snooped forward");
+    worst = 0.0;
+    for (int round = 0; round < 12; round++) begin
+      line = pool[70 + round];
+      granted = new_line(int'(set_of(pool[90 + round])), 2);
+      drain();
+      cycles(random_range(3, 19));
+      device.cmp_stall = round >= 8;
+      grant_on_lanes(granted);
+      repeat (round % 3) @(posedge rx_fclk);
+      tag = host.send_forward(line, OP_RDSHARED);
+      wait_snooped(tag, "of a forward behind a grant of another set");
+      latency = (snpreq_rise_ns - host.capture_ns[tag]) / period_ns;
+      if (latency > worst) worst = latency;
+      device.cmp_stall = 0;
+      wait_answered(tag);
+      if (round == 7) begin
+        $display("FIGURE grant_ahead_rx_to_snoop_cycles %0.2f", worst);
+        if (worst > 10.0)
+          fail($sformatf("RX pins to snoop request took %0.2f cycles behind a grant of another set", worst));
+      end else if (round > 7 && latency > 10.0) begin
+        fail($sformatf("RX pins to snoop request took %0.2f cycles behind a waiting report of another set",
+                       latency));
+      end
+    end
+
+    // A report of the snoop's own set holds it, and the snoop of another set behind it waits too
+    note("grant of the same set ahead of a snooped forward, report held back");
+    for (int round = 0; round < 4; round++) begin
+      line = pool[82 + round];
+      granted = new_line(int'(set_of(line)), 2);
+      drain();
+      device.cmp_stall = 1;
+      grant_on_lanes(granted);
+      repeat (round % 2) @(posedge rx_fclk);
+      tag = host.send_forward(line, OP_RDSHARED);
+      follower = host.send_forward(pool[86 + round], OP_RDSHARED);
+      cycles(40);
+      if (snooped(tag) || snooped(follower)) fail("snoop taken while a grant report of its set was held back");
+      device.cmp_stall = 0;
+      wait_snooped(tag, "after the grant report of its set was taken");
+      if (forwards[tag].present_cycle - device.grant_report_cycle != 2)
+        fail($sformatf("snoop first seen %0d edges after the grant report of its set, expected 2",
+                       forwards[tag].present_cycle - device.grant_report_cycle));
+      wait_answered(tag);
+      wait_answered(follower);
+    end
     acquire(pool, 1);
 
     // Replacement in a full set with the eviction held back by a full tracker
@@ -1048,6 +1124,13 @@ module hfg_tb;
   // Bank conflicts and back-to-back messages on one line or set
   task automatic test_banks();
     real rate;
+    real first_ns;
+    real first_done_ns;
+    real last_ns;
+    logic [31:0] forwards_first;
+    logic [31:0] forwards_last;
+    logic [1:0] response;
+    longint window_start;
     logic [39:0] bank_lines[$];
     logic [39:0] set_lines[$];
     logic [39:0] line;
@@ -1112,6 +1195,37 @@ module hfg_tb;
       void'(forward(new_line(4 * random_range(0, 255), 3), random_op()));
     end
     wait_forwards_done();
+
+    // The host spends each returned queue credit as late as its share of the credit loop allows
+    note($sformatf("miss stream over random banks, credits used up to %0d cycles after their TX flit",
+                   HOST_CREDIT_DELAY));
+    host.credit_delay_cycles = HOST_CREDIT_DELAY;
+    window_start = cycle;
+    fork
+      begin
+        while (cycle < window_start + 4600) begin
+          @(posedge core_clk);
+          while (host.credited.size() < 12) void'(forward(miss_line(), random_op()));
+        end
+      end
+      begin
+        cycles(300);
+        axi_read(CSR_FORWARDS, forwards_first, response, first_ns);
+        first_done_ns = $realtime;
+        cycles(4000);
+        axi_read(CSR_FORWARDS, forwards_last, response, last_ns);
+      end
+    join
+    wait_forwards_done();
+    host.credit_delay_cycles = 0;
+    rate = real'(forwards_last - forwards_first) / ((last_ns - first_ns) / period_ns);
+    $display("FIGURE host_delay_fwd_per_cycle %0.4f", rate);
+
+    // The first read may sample the counter as late as its data handshake, so only the cycles
+    // from there to the second read's address handshake are sure to lie inside the count
+    if (real'(forwards_last - forwards_first) < (last_ns - first_done_ns) / period_ns)
+      fail($sformatf("%0d forwards in %0.1f cycles with the host at its credit delay, below one per cycle",
+                     forwards_last - forwards_first, (last_ns - first_done_ns) / period_ns));
     pass();
   endtask
 
@@ -1136,7 +1250,7 @@ module hfg_tb;
     csr_expect(CSR_ID, ID_VALUE, '1, "ID");
     csr_expect(CSR_STATUS, status_value(1, 0), '1, "STATUS");
     csr_expect(CSR_ERROR, '0, '1, "ERROR");
-    csr_expect(CSR_CONFIG, 32'd4, '1, "CONFIG");
+    csr_expect(CSR_CONFIG, 32'(CREDIT_BATCH_RESET), '1, "CONFIG");
     unmapped = '{12'h024, 12'h028, 12'h030, 12'h03C, 12'h050, 12'h080, 12'h100, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
       axi_read(unmapped[i], data, response, done_ns);
@@ -1174,7 +1288,7 @@ module hfg_tb;
       void'(forward(miss_line(), random_op()));
     end
     wait_forwards_done();
-    set_credit_batch(4);
+    set_credit_batch(CREDIT_BATCH_RESET);
 
     note("error bits clear by writing ones");
     host.send_reserved(forward_message(OP_RESERVED, 10'h155, 12'h0, miss_line()));
@@ -1288,8 +1402,8 @@ module hfg_tb;
       csr_expect(CSR_ID, ID_VALUE, '1, "ID");
     join
     csr_expect(CSR_CONFIG, 32'h5, '1, "CONFIG");
-    host.credit_batch = 4;
-    csr_write(CSR_CONFIG, 32'h4, 4'hF, 0);
+    host.credit_batch = CREDIT_BATCH_RESET;
+    csr_write(CSR_CONFIG, 32'(CREDIT_BATCH_RESET), 4'hF, 0);
     pass();
   endtask
 
@@ -1594,7 +1708,7 @@ module hfg_tb;
     mix_running = 1;
     cycles(500);
 
-    host.credit_batch = 4;
+    host.credit_batch = CREDIT_BATCH_RESET;
     @(posedge cfg_clk);
     #(period_ns * 0.7);
     cfg_rst_n = 1'b0;
@@ -1608,7 +1722,9 @@ module hfg_tb;
         // Held from inside the reset into the first cycle after it
         axi_read(CSR_CONFIG, data, response, done_ns);
         if (response != AXI_OKAY) fail($sformatf("first read after cfg reset answered %b", response));
-        if (data != 32'd4) fail($sformatf("CONFIG reads %h after cfg reset, expected the reset value 4", data));
+        if (data != 32'(CREDIT_BATCH_RESET))
+          fail($sformatf("CONFIG reads %h after cfg reset, expected the reset value %0d", data,
+                         CREDIT_BATCH_RESET));
       end
       begin
         cycles(300);
@@ -1661,7 +1777,7 @@ module hfg_tb;
       set_credit_batch(random_range(0, 15));
       note($sformatf("mix: %0d answers, %0d lines held", answers, device.held_count()));
     end
-    set_credit_batch(4);
+    set_credit_batch(CREDIT_BATCH_RESET);
     pass();
   endtask
 

@@ -67,6 +67,7 @@ package hfg_tb_pkg;
   localparam logic [11:0] CSR_IFT_DATA1 = 12'h048;
   localparam logic [11:0] CSR_IFT_DATA2 = 12'h04C;
   localparam logic [31:0] ID_VALUE = 32'h4846_4701;
+  localparam int CREDIT_BATCH_RESET = 2;
 
   // ERROR bits
   localparam int ERROR_RESERVED = 0;
