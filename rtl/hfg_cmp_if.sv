@@ -422,8 +422,9 @@ module hfg_cmp_if
   assign ahead_listed = staged_match ? last_position(installed_valid) + 3'd1 : last_position(set_match);
   assign installed_ahead = (installed_sent && (ahead_listed != 3'd0)) ? ahead_listed - 3'd1 : ahead_listed;
 
-  // Check that a staged report always finds a free entry
-  assert property (@(posedge clk) disable iff (rst) !(staged_installed && shifted_valid[INSTALLED_ENTRIES-1]));
+  // Check that a staged report always finds a free entry. The check waits for a known, released reset,
+  // because a four-state simulation starts with every register unknown.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(staged_installed && shifted_valid[INSTALLED_ENTRIES-1]));
 
   hfg_clock_gate u_control_gate (
     .clk         (clk),
