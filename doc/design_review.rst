@@ -209,19 +209,19 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
        although it concerns another line. The forward takes about 13.1 cycles from the RX pins to the snoop
        request, against the limit of 10, with no resource busy.
      - medium
-     - Hold a snoop only behind reports of its own line (or set). Not made yet; the workload run measures
-       latency on isolated read hits only.
-     - none yet (analysis only)
-     - open
+     - Rule G1 holds a snoop only behind reports of its own set. ``cmp_if`` keeps the set of each installed
+       report still to leave, and the snoop waits for the youngest one of its set.
+     - races (8.78 cycles with a grant of another set ahead; 12.76 before the fix)
+     - closed: bench of ``7fe2bb5``
    * - R24
      - The queue-credit loop leaves the link and host 3.9 cycles only if register edges alone are counted. With
        clock-to-output, the TX pin path and the synchronizer's late edge, the gateway takes about 12.2 cycles,
        and a host at 3.9 cycles gives about 0.99 forwards per cycle.
      - medium
-     - Either a CREDIT_BATCH reset value of 2, or a host limit of about 3.6 cycles stated in the interface and
-       the integration notes, with a run whose host is delayed to it. Not made yet.
-     - none yet (analysis only)
-     - open
+     - ``CREDIT_BATCH`` resets to 2, which leaves the link and host about 5.6 cycles. The specification's
+       credit-loop table and the integration notes state it.
+     - banks (host 5 cycles late: 1.0 forward per cycle; 0.98 before the fix)
+     - closed: bench of ``7fe2bb5``
    * - R25
      - The Murphi pipeline model checks the plan's three stages, not the four-stage lookup as built, its fold
        of L2's change into L1 or the arbiter that waits on the first candidate.

@@ -643,10 +643,11 @@ Ordering rules
    allows.
 9. In-flight entries are taken from a free list in no fixed order, so the snoop IDs cannot be predicted.
 
-``cmp_if`` counts the grant-installed reports that have been made and not yet transferred. When L2 hands a
-snoop to ``snoop_if``, the snoop takes that count and counts it down as each such report transfers.
-``snpreq_valid`` rises at the edge at which the count reaches zero, the first edge after the last of those
-transfers. Until then the snoop holds the output register with ``snpreq_valid`` low, and later snoops wait
+``cmp_if`` keeps the set (line bits [9:0]) of each grant-installed report that has been made and not yet
+transferred, oldest first. When L2 hands a snoop to ``snoop_if``, the snoop takes the position in that list
+of the youngest report of its own set, or zero if there is none, and counts it down as each grant-installed
+report transfers. ``snpreq_valid`` rises at the edge at which the count reaches zero, the first edge after
+the transfer of the last report of its set made before it. A grant of another set never delays a snoop. Until then the snoop holds the output register with ``snpreq_valid`` low, and later snoops wait
 in the queue behind it.
 
 TX budget and throughput
@@ -661,7 +662,7 @@ per core cycle, TX can carry the mix when
 The writeback term is an upper bound, because slots 1 to 3 of the header flit can carry other messages.
 
 Each data response returns one pending queue credit in its header (P[5]). A credit-return message carries all
-pending credits. It is sent when at least ``CONFIG.CREDIT_BATCH`` credits are pending (4 after reset), or when
+pending credits. It is sent when at least ``CONFIG.CREDIT_BATCH`` credits are pending (2 after reset), or when
 any are pending and TX would otherwise send an idle flit. Credit returns sent in place of an idle flit cost
 no budget.
 
@@ -687,8 +688,8 @@ The requirement's two throughput targets are measured separately, with a stream 
 One forward per cycle
    The stream is forwards for lines that the gateway does not own, spread over the four banks. Each is
    answered by a completion without data, so C = 1. Each forward frees one queue credit, and with no data
-   responses to carry them one credit-return message leaves every four cycles, so R = 0.25. TX needs
-   0.25 x (1 + 0.25) = 0.31 flit per cycle. The RX lanes carry up to four messages per ``rx_fclk`` cycle,
+   responses to carry them one credit-return message leaves every two cycles at the reset value of
+   ``CREDIT_BATCH``, so R = 0.5. TX needs 0.25 x (1 + 0.5) = 0.375 flit per cycle. The RX lanes carry up to four messages per ``rx_fclk`` cycle,
    3.8 per core cycle. With 16 queue credits, the host sustains one forward per cycle only when a credit
    comes back to the host within 16 core cycles of being spent. The loop is shared out as follows.
 
@@ -700,16 +701,19 @@ One forward per cycle
         - Core cycles
       * - gateway, RX pins to the end of L0, where the credit is freed
         - 7.1
-      * - gateway, wait for a batch of ``CREDIT_BATCH`` = 4
-        - at most 3
+      * - gateway, wait for a batch of ``CREDIT_BATCH`` = 2
+        - at most 1
       * - gateway, TX decision, flit register and ``tx_out`` to the TX pins
         - 2
+      * - gateway, clock-to-output, TX pin path and the RX synchronizer's late edge
+        - about 0.3
       * - link and host, TX pins to the next forward at the RX pins
-        - at most 3.9
+        - at most 5.6
       * - total
         - 16
 
-   A smaller ``CREDIT_BATCH`` shortens the batching wait and costs more message slots.
+   Each step of ``CREDIT_BATCH`` above 2 adds a cycle to the batching wait and takes it from the host's
+   share, so at 4 the host has about 3.6 cycles. A smaller value costs more message slots.
 
 One 64-byte response every two cycles
    The stream is read hits, each answered by a data response, so D = 0.5 and TX is full at one flit per cycle.
@@ -772,7 +776,7 @@ requirement is 10.
 edge, and a pointer that changes inside that stage's setup window is taken one edge later, which adds the
 clock-to-output of R1 and the setup time of the first stage, a few tens of picoseconds. "Without
 contention" means that the forward travels in slot 0 of a flit after idle flits, and the RX queue, the
-arbiter and the east port are free, and no grant-installed report waits on ``cmp_*``. The testbench's
+arbiter and the east port are free, and no grant-installed report of the forward's set waits on ``cmp_*``. The testbench's
 workload run prints the figure as ``FIGURE rx_to_snoop_cycles``. The measured figure is in ``runs/``.
 
 Pipeline stages
@@ -871,11 +875,13 @@ with an error on any miss. The floorplan is judged at global route with the cong
 Main sizes
 ----------
 
-The floorplan script sizes the core from the synthesized netlist, at 53% utilization and an outline 1.4
-times taller than wide. It counts the standard-cell area *A* and the flops *N* that scan insertion will
-replace, and adds 0.0729 um2 for each, the difference between SDFHx1 (1.35 x 0.27 um) and DFFHQNx1 (1.08 x
-0.27 um). It then adds 8% for the buffers that repair inserts. The script prints *A*, *N* and the core it
-derives, and the figures of each layout are in ``runs/``.
+The outline was fixed at RTL freeze from the area of a final layout, at 53% utilization and 1.4 times taller
+than wide. Utilization counts the standard cells, tap cells and macros of the final layout over the core,
+and leaves out fill. The area came from run 06 in ``runs/``, whose core was sized from the synthesized
+netlist with 8% for repair and came out at 55.0%. Scan, the clock trees and repair grow the synthesized cell
+area by about 30%, so an outline sized from the synthesized netlist alone misses the target. The floorplan
+script takes the outline from the flow settings and prints the share that the scan netlist and the macros
+use of it.
 
 .. list-table::
    :header-rows: 1
@@ -887,21 +893,21 @@ derives, and the figures of each layout are in ``runs/``.
    * - macro area
      - 4 x 16.72 x 84.00 + 3 x 33.25 x 46.80 + 3 x 14.63 x 6.00
      - 10,550 um2
-   * - placed cell area
-     - (*A* + 0.0729 *N*) x 1.08
-     - see runs
+   * - final cell area, run 06
+     - standard cells 9,430 and tap cells 179
+     - 9,609 um2
    * - core area
-     - (placed cell area + 10,550) / 0.53
-     - see runs
+     - (9,609 + 10,550) / 0.53
+     - 38,036 um2
    * - core width
      - (core area / 1.4) ^ 0.5, rounded up to whole sites of 0.054 um
-     - see runs
+     - 164.862 um
    * - core height
      - 1.4 x core width, rounded up to whole rows of 0.27 um
-     - see runs
+     - 230.85 um (855 rows)
    * - die
      - the core and a margin of 2.16 um on each side
-     - see runs
+     - 169.182 x 235.17 um
 
 The margin moves the outline's ratio by less than 1%. The macros fix the rest of the geometry.
 
@@ -1125,6 +1131,34 @@ supply on each rail, measured from the block's own supply pins. This is the bloc
 because the drops of the levels add. The IR analysis uses estimated SRAM power, which makes its result an
 estimate.
 
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width and pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018, 0.54
+   * - M5
+     - vertical straps, VDD and VSS
+     - 0.24, 5.4
+   * - M6
+     - horizontal straps
+     - 0.288, 5.4
+   * - M7
+     - vertical straps
+     - 0.544, 10.8
+   * - M8, M9
+     - mesh, with the supply pins on M9
+     - 1.6, 10.8
+
+The first grid had 0.12 um M5 straps and M8 and M9 at a pitch of 21.6 um. Its drop was worst at the
+in-flight table's SRAMs in the middle band, where the current of the SRAMs and the lookup logic passes a
+few M5-M6 crossings of two cuts each and runs up to 10.8 um along M7. The wider M5 straps double the cuts at
+each crossing and on each SRAM supply bar, and the denser M8 and M9 halve the M7 runs. M8 and M9 carry no
+signals, so their density costs no routing.
+
 .. list-table:: SRAM power for IR analysis (estimates)
    :header-rows: 1
 
@@ -1263,13 +1297,16 @@ written by someone other than the RTL's author. You choose a run with the plusar
      - Drop-flagged answers waiting for writebacks without credits, absent answers waiting for their
        writebacks, writeback bursts racing forwards of the same lines, an acknowledged entry against a later
        forward, a grant report held back while its line is snooped, an eviction before the replacing grant
-       with the tracker full, and a random mix with frequent evictions
+       with the tracker full, a forward behind a grant of another set (latency, ``FIGURE
+       grant_ahead_rx_to_snoop_cycles``) and of the same set (held until the report transfers), and a random
+       mix with frequent evictions
    * - stalls
      - Full in-flight table and RX queue with answers held and then given out of order, ``snpreq_ready`` and
        ``cmp_ready`` held low and at random, a full tracker with snoop back-pressure
    * - banks
      - Snooped invalidates over random banks and in one bank, messages of one line and of one set back to
-       back, a miss stream in one bank
+       back, a miss stream in one bank, and a miss stream whose host uses each returned credit 5 cycles late
+       (``FIGURE host_delay_fwd_per_cycle``)
    * - csr
      - Register map, strobes, channel order, unmapped addresses, ``CREDIT_BATCH``, ERROR clearing, counters
        against the testbench's own counts, the in-flight table read back, a read and a write at once

@@ -38,7 +38,7 @@ if {[llength $tag_banks] != 4 || [llength $line_buffers] != 3 || [llength $ift_r
 set writeback_buffer [$block findInst [lindex $writeback_buffer 0]]
 set forward_buffers [by_name [lsearch -all -inline -not -exact $line_buffers $writeback_buffer]]
 
-# size the core from the synthesized area
+# measure the synthesized area against the outline
 set cell_area 0.0
 set macro_area 0.0
 set flop_count 0
@@ -55,14 +55,11 @@ foreach inst [$block getInsts] {
 }
 set db [ord::get_db]
 set scan_growth [expr {[area_um2 [$db findMaster SDFHx1_ASAP7_75t_L]] - [area_um2 [$db findMaster DFFHQNx1_ASAP7_75t_L]]}]
-set placed_area [expr {($cell_area + $flop_count * $scan_growth) * (1 + $repair_allowance)}]
-set core_area [expr {($placed_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area / $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_width * $core_aspect}] $row_height]
+set placed_area [expr {$cell_area + $flop_count * $scan_growth}]
 puts [format "floorplan: cells %.0f um2, %d flops to scan (+%.0f um2), macros %.0f um2" \
     $cell_area $flop_count [expr {$flop_count * $scan_growth}] $macro_area]
-puts [format "floorplan: core %.3f x %.3f um for %.0f%% utilization after scan and repair" \
-    $core_width $core_height [expr {100 * $core_utilization}]]
+puts [format "floorplan: core %.3f x %.3f um, %.1f%% used by the scan netlist and the macros" \
+    $core_width $core_height [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
 
 # make the die, the rows and the tracks
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -8,13 +8,15 @@ set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.4
+# Outline fixed at RTL freeze from the final layout's area, as the specification's floorplan section derives it
+set core_width 164.862
+set core_height 230.85
 set core_margin 2.16
 set macro_halo 2.0
 set pin_channel_min 14.04
 # partial placement blockage in front of the line buffers' pin faces: width in um, density in percent
 set pin_face_width 6.0
 set pin_face_density 50
-set repair_allowance 0.08
 set tap_distance 25
 # Keep every lane pin on one layer, so that the bits of a lane see alike pins.
 set pin_layer_lanes M4
