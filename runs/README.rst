@@ -82,6 +82,16 @@ in ``images/``.
      - 0
      - 9,430
      - 59,844
+   * - 07
+     - ``43b18d4``
+     - GDS; sign-off placement, grid, routing, power, ir, slack, electrical; project checks
+     - +34.8 (sign-off +35.4)
+     - 0
+     - +1.5 (sign-off +0.9)
+     - 0
+     - 0
+     - 9,454
+     - 59,762
 
 Records:
 
@@ -90,6 +100,8 @@ Records:
 - ``run03_first_signoff.rst``: the first whole pass to GDS and the first whole sign-off run.
 - ``run04_06_closing.rst``: an overflow at the forward buffer's pin face, the hold buffers of a wide
   shift-mode margin, and the unbuffered scan outputs.
+- ``run07_outline_grid.rst``: the IR drop at the in-flight table SRAMs, the outline fixed for 53%
+  utilization, and rule G1 per set.
 
 Tracker depth
 -------------
