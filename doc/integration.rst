@@ -24,7 +24,8 @@ Clocks
      - 531.25 MHz
      - From the same generator, with each rising edge aligned with every second rising edge of ``core_clk``
        at the block's pins. The block times the two clocks together, so an offset at the pins comes off the
-       margin of the paths between them.
+       margin of the paths between them. Only the rising edges are used. The constraints assume a 50% duty
+       cycle, and the testbench drives 47.5% high.
    * - ``rx_fclk``
      - 1.0 GHz
      - Forwarded by the link controller with the RX lanes, asynchronous to ``core_clk``

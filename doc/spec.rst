@@ -1301,12 +1301,13 @@ written by someone other than the RTL's author. You choose a run with the plusar
        grant_ahead_rx_to_snoop_cycles``) and of the same set (held until the report transfers), and a random
        mix with frequent evictions
    * - stalls
-     - Full in-flight table and RX queue with answers held and then given out of order, ``snpreq_ready`` and
-       ``cmp_ready`` held low and at random, a full tracker with snoop back-pressure
+     - Full in-flight table and RX queue with answers held and then given out of order, answers given one at
+       a time from the highest entry down, ``snpreq_ready`` and ``cmp_ready`` held low and at random, a full
+       tracker with snoop back-pressure
    * - banks
-     - Snooped invalidates over random banks and in one bank, messages of one line and of one set back to
-       back, a miss stream in one bank, and a miss stream whose host uses each returned credit 5 cycles late
-       (``FIGURE host_delay_fwd_per_cycle``)
+     - Snooped invalidates over random sets that visit the four banks in turn and in one bank, messages of
+       one line and of one set back to back, a miss stream in one bank, and a miss stream whose host uses
+       each returned credit 5 cycles late (``FIGURE host_delay_fwd_per_cycle``)
    * - csr
      - Register map, strobes, channel order, unmapped addresses, ``CREDIT_BATCH``, ERROR clearing, counters
        against the testbench's own counts, the in-flight table read back, a read and a write at once

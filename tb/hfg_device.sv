@@ -69,6 +69,7 @@ module hfg_device
   int          answer_delay_max = 3;
   bit          answer_in_order = 0;
   bit          answer_hold = 0;
+  int          answer_release = -1;
   bit          absent_first = 0;
   bit          wb_hold = 0;
   bit          stale_hold = 0;
@@ -418,7 +419,7 @@ module hfg_device
       if (snoops[i].resolved && !snoops[i].wait_writeback && snoops[i].ready_cycle <= cycle) begin
         if (snoops[i].stale) begin
           if (!stale_hold || new_snoops >= stale_release_after || stale_leads == 0) return i;
-        end else if (snoops[i].bogus || !answer_hold) begin
+        end else if (snoops[i].bogus || !answer_hold || int'(snoops[i].id[5:0]) == answer_release) begin
           choices.push_back(i);
         end
       end

@@ -200,17 +200,28 @@ module hfg_tb;
   int          mix_hit_percent = 70;
   int          mix_queue_limit = 6;
 
-  // Clocks from the bench: cfg_clk rises with every second core_clk edge
+  // Clocks from the bench: cfg_clk rises with every second core_clk edge and falls 5% of a core period
+  // before the core_clk edge between. Its falling edge then never meets a core_clk rising edge, so a cfg
+  // tree that also took core_clk's edges would clock twice in each cfg_clk cycle and show at the ports.
   task automatic drive_core_clock();
     int period_ps = int'(period_ns * 1000.0);
     int high_ps = period_ps / 2;
+    int lead_ps = period_ps / 20;
     period_ns = period_ps / 1000.0;
     forever begin
-      #((period_ps - high_ps) / 1000.0);
-      core_rise_ns = $realtime;
-      if (!cfg_clk) cfg_rise_ns = $realtime;
-      core_clk = 1'b1;
-      cfg_clk = !cfg_clk;
+      if (cfg_clk) begin
+        #((period_ps - high_ps - lead_ps) / 1000.0);
+        cfg_clk = 1'b0;
+        #(lead_ps / 1000.0);
+        core_rise_ns = $realtime;
+        core_clk = 1'b1;
+      end else begin
+        #((period_ps - high_ps) / 1000.0);
+        core_rise_ns = $realtime;
+        cfg_rise_ns = $realtime;
+        core_clk = 1'b1;
+        cfg_clk = 1'b1;
+      end
       #(high_ps / 1000.0);
       core_clk = 1'b0;
     end
@@ -229,14 +240,19 @@ module hfg_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
-  // Outputs are registered on their own clock, so they change only at its rising edge
+  // Outputs are registered on their own clock, so they change only at its rising edge. A netlist run with
+  // the kit's cell models adds a clock-to-output delay, so a change up to 50 ps after the edge counts.
+  function automatic bit after_edge(real edge_ns);
+    return ($realtime >= edge_ns) && ($realtime - edge_ns <= 0.05);
+  endfunction
+
   always @(snpreq_valid, snpreq_data, snprsp_ready, wb_ready, cmp_valid, cmp_data, tx_lane0_data, tx_lane0_ctl,
            tx_lane1_data, tx_lane1_ctl, tx_lane2_data, tx_lane2_ctl, tx_lane3_data, tx_lane3_ctl) begin
-    if (edge_check && $realtime != core_rise_ns) fail("east or TX output changed away from a core_clk rising edge");
+    if (edge_check && !after_edge(core_rise_ns)) fail("east or TX output changed away from a core_clk rising edge");
   end
 
   always @(axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp) begin
-    if (edge_check && $realtime != cfg_rise_ns) fail("AXI4-Lite output changed away from a cfg_clk rising edge");
+    if (edge_check && !after_edge(cfg_rise_ns)) fail("AXI4-Lite output changed away from a cfg_clk rising edge");
   end
 
   always @(posedge snpreq_valid) snpreq_rise_ns = $realtime;
@@ -314,6 +330,21 @@ module hfg_tb;
     for (int set = 0; set < 1024; set++) if (bank < 0 || set % 4 == bank) sets.push_back(set);
     sets.shuffle();
     for (int i = 0; i < count && i < sets.size(); i++) lines.push_back(new_line(sets[i], kind));
+  endfunction
+
+  // Lines in distinct sets that visit the four banks in one shuffled order, so that any four consecutive
+  // lines lie in four different banks
+  function automatic void make_rotation_pool(ref logic [39:0] lines[$], input int count, input int kind);
+    logic [39:0] column[$];
+    logic [39:0] spread[4][$];
+    int order[4] = '{0, 1, 2, 3};
+    order.shuffle();
+    for (int bank = 0; bank < 4; bank++) begin
+      make_pool(column, (count + 3) / 4, bank, kind);
+      spread[bank] = column;
+    end
+    lines.delete();
+    for (int i = 0; i < count; i++) lines.push_back(spread[order[i % 4]][i / 4]);
   endfunction
 
   function automatic rx_message_t home_message(logic [2:0] kind, logic [39:0] line);
@@ -988,6 +1019,16 @@ module hfg_tb;
     if (host.credits != 0) fail($sformatf("host still has %0d queue credits with the queue full", host.credits));
     csr_expect(CSR_STATUS, 32'h0040_0000, 32'h007F_0000, "STATUS in-flight entries");
     device.answer_in_order = 0;
+
+    // With one response ready at a time and every later entry idle or held, each pick must wrap the
+    // round robin to the one ready entry
+    note("answers one at a time from the highest in-flight entry down");
+    for (int entry = IFT_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!snoop_forward.exists(entry)) fail($sformatf("in-flight entry %0d holds no snoop", entry));
+      device.answer_release = entry;
+      wait_answered(snoop_forward[entry]);
+    end
+    device.answer_release = -1;
     device.answer_hold = 0;
     wait_forwards_done();
 
@@ -1138,18 +1179,19 @@ module hfg_tb;
     limit_cycles = 60000;
     bring_up();
     clear_counters();
-    make_pool(pool, 64, -1, 0);
+    make_rotation_pool(pool, 64, 0);
     make_pool(bank_lines, 64, 0, 1);
     acquire(pool, 1);
     acquire(bank_lines, 1);
     device.answer_delay_min = 0;
     device.answer_delay_max = 0;
 
-    // Bursts of one queue's worth of credits, so that credits cannot limit the rate
-    note("snooped invalidates over random banks");
+    // Bursts of one queue's worth of credits, so that credits cannot limit the rate. Every invalidate
+    // changes its row, so only a stream that takes each bank once in four runs at one per cycle.
+    note("snooped invalidates over the four banks in turn");
     burst_rate(pool, rate);
     $display("FIGURE snoop_per_cycle %0.3f", rate);
-    if (rate < 0.999) fail("snooped forwards over random banks below one per cycle");
+    if (rate < 0.999) fail("snooped forwards over the four banks in turn below one per cycle");
     note("snooped invalidates in one bank");
     burst_rate(bank_lines, rate);
     $display("FIGURE one_bank_per_cycle %0.3f", rate);
