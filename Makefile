@@ -136,9 +136,11 @@ ci: signoff-ci place eqcheck early check-floorplan
 
 # The whole sign-off: every stage to GDS and the hand-off views, the sign-off command and the
 # project's own checks. The checks run after a failed verdict too, and the target fails if either did.
+# After a change that moves the main figures, give SIGNOFF_ARGS=--record and commit runs/signoff.csv.
+SIGNOFF_ARGS :=
 signoff: gds views backend-images
 	status=0; \
-	signoff run signoff/hfg.toml --out $(BUILD)/signoff -j $(THREADS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
+	signoff run signoff/hfg.toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -366,7 +366,8 @@ one edge. A reset must stay asserted for at least 8 cycles of its clock with the
      - Transfers at the first three ``core_clk`` edges after the pin falls may complete and are lost with
        the other transactions in flight.
      - ``snprsp_ready``, ``wb_ready``, ``snpreq_valid`` and ``cmp_valid`` are low, TX sends idle flits and
-       RX flits are discarded. AXI4-Lite answers, and STATUS reads 0x0000_0002.
+       RX flits are discarded. AXI4-Lite answers, and STATUS reads 0x0000_0002, or 0x0000_000A while the RX
+       drain waits.
      - The sweep starts at the fifth edge after the pin rises. The sequence below follows.
    * - ``cfg_rst_n``
      - A transaction in progress at the third ``cfg_clk`` edge after the pin falls is dropped without a
@@ -377,11 +378,16 @@ one edge. A reset must stay asserted for at least 8 cycles of its clock with the
 
 ``rx_rst_n`` drains the elastic buffer through a handshake with the core side. Keep it asserted for at least
 32 ``rx_fclk`` cycles with ``core_clk`` running, so that the drain ends before release. If it is released
-earlier, flits stay ignored until the drain ends and STATUS bit 3 clears.
+earlier, flits stay ignored until the drain ends and STATUS bit 3 clears. The drain cannot end while
+``core_rst_n`` is asserted, so after a release of ``rx_rst_n`` during a core reset no flit is accepted until
+the core reset ends. Flits from the eighth or ninth ``rx_fclk`` edge after ``core_rst_n`` rises are then
+accepted, and STATUS bit 3 clears by the thirteenth ``core_clk`` edge.
 
 After ``core_rst_n`` the gateway goes through these steps.
 
-1. The 256-cycle sweep clears the tags. The ports stay as in reset.
+1. The 256-cycle sweep clears the tags. The ports stay as in reset, except RX. Forwards, grants and
+   reserved messages that arrive during the sweep are dropped, counted as protocol errors (bit 4) and not
+   credited back, and WbAck and credit returns are ignored, as in step 3.
 2. Within 300 ``core_clk`` cycles of the pin rising, the reset-done report is offered on ``cmp_*`` and a
    credit initialization leaves on TX. ``snprsp_ready`` and ``wb_ready`` follow their normal rules from then.
 3. From then until the host's credit initialization arrives on RX, TX sends nothing but idle flits, and
