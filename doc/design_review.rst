@@ -226,6 +226,9 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - The Murphi pipeline model checks the plan's three stages, not the four-stage lookup as built, its fold
        of L2's change into L1 or the arbiter that waits on the first candidate.
      - low
-     - Extend the pipeline model to the four stages. Not made yet.
-     - the testbench runs only
-     - open
+     - The pipeline model follows L0 to L3: the first-candidate arbiter, the fold into L1, the bypass from
+       L3 and the merge of a buffered row, each with a variant that drops it.
+     - model ``pipeline``, ``pipeline_rows``, ``pipeline_ways``, ``pipeline_completion_slot``, variants
+       ``no_fold``, ``no_l3_bypass``, ``select_misses_add``, ``no_merge``, ``build_on_own_row``,
+       ``lower_candidate_passes``
+     - closed: ``make -C model`` and ``make -C model faults`` on the model as committed

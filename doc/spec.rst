@@ -1338,26 +1338,35 @@ fail.
      - Checks
      - Content
    * - message model (``model/hfg_messages.m``)
-     - ``messages``, ``messages_two_ways``, ``messages_refill_rule``
+     - ``messages``, ``messages_two_ways``, ``messages_refill_rule``, ``messages_hold_per_set``
      - Home, the gateway's tags, tracker and in-flight table, and a device cache with its writeback and snoop
        channels, on two lines of one set of one or two ways. A message that a state does not expect is an
        error.
    * - pipeline model (``model/hfg_pipeline.m``)
-     - ``pipeline``, ``pipeline_rows``
-     - The first three-stage pipeline (L0 to L2) cycle by cycle, with the tracker, the update buffers, the
-       bypass and the reservations, on two banks of one row or one bank of two rows
+     - ``pipeline``, ``pipeline_rows``, ``pipeline_ways``, ``pipeline_completion_slot``
+     - The four-stage pipeline (L0 to L3) cycle by cycle, with the tracker, the update buffers, the fold,
+       the bypass from L3 and the reservations, on two banks of one row, one bank of two rows, or one row
+       of two ways
 
 Both models check ownership, data, order and deadlock, and each counterexample becomes a testbench case.
 They were cut down to run within five minutes each and leave out the following. The message model takes L0
 as one step and has no epoch bit, no elastic buffer or RX reset, no credit initialization and no flit
 packing. It resets the core only while nothing is in flight, so the transactions that a core reset loses are
-not modelled, and it treats Inv as RdOwn. The pipeline model has one way per row, so it has no full set, and
-it has no recovery mode and no throughput check. It shows deadlock only as a state in which no rule can fire.
+not modelled, and it treats Inv as RdOwn. In the pipeline model no run has more lines in a set than ways,
+so it has no full set, and it has no recovery mode and no throughput check. It shows deadlock only as a state in which no rule can fire.
 
-The pipeline model was written for that three-stage pipeline. The RTL's fourth stage, its tag compare in L1
-against every copy of the row, the bypass from L3 and the arbiter that waits on its first candidate, where
-the model lets a lower candidate pass, are checked by the testbench alone, mainly by the banks and races
-runs.
+The pipeline model follows the four stages as built. L0 passes only its first candidate and registers where
+the newest copy of the row will be in L1, counting the row that L3 adds to the update buffer in that cycle.
+L1 takes that copy and folds in the change that a message of the same set makes in L2, and a message whose
+results were folded builds its new row in L2 on the row in L3. A row of a set that is already buffered
+merges into its slot. Each of these rules, and the arbiter's wait on its first candidate, has a variant
+that drops it and fails. The model leaves out the in-flight table, sends a completion at its decision and
+sees slot reservations at once. To stay within five minutes, the runs of one bank have one in-flight entry,
+so only the run of two banks lets forwards pass L0 in consecutive cycles.
+
+The message model holds one set, so rule G1 per set, as built, holds a snoop behind every earlier grant
+report there. ``messages_hold_per_set`` checks that rule, and the other message checks hold a snoop only
+behind a report of its own line.
 
 The models found three faults in the device and home rules as first written. Rule D2 let the device answer
 absent, after a wait, for any evicted line still queued inside it, and such waiting answers could fill the

@@ -4,7 +4,11 @@ BUILD := ../build/model
 CHECK := sh ./check.sh $(BUILD)
 FAULT := THREADS=1 sh ./check.sh $(BUILD)/faults
 
-MODELS := messages messages_two_ways messages_refill_rule pipeline pipeline_rows
+# One in-flight entry with its snoop and completion slot, for the pipeline runs of one bank
+ONE_ENTRY := IFT_COUNT=1 SNOOP_SLOTS=1 COMPLETION_SLOTS=1
+
+MODELS := messages messages_two_ways messages_refill_rule messages_hold_per_set \
+  pipeline pipeline_rows pipeline_ways pipeline_completion_slot
 FAULTS := acked_entry_matches \
   snoops_in_order \
   absent_before_accept \
@@ -21,12 +25,16 @@ FAULTS := acked_entry_matches \
   drop_before_writeback \
   grant_before_writeback \
   one_inflight_entry \
-  no_l2_bypass \
+  no_fold \
+  no_l3_bypass \
   no_buffer_bypass \
-  oldest_update_first \
+  select_misses_add \
+  no_merge \
+  build_on_own_row \
   bypass_ignores_row \
   update_beside_lookup \
   lookup_ignores_full_buffer \
+  lower_candidate_passes \
   compare_at_l1 \
   no_reservation \
   rx_before_writeback
@@ -48,11 +56,20 @@ messages_two_ways:
 messages_refill_rule:
 	$(CHECK) messages_refill_rule hfg_messages.m pass KEEP_HOME_FILL_RULE=0 DEVICE_REFILL_AFTER_DONE=1
 
+messages_hold_per_set:
+	$(CHECK) messages_hold_per_set hfg_messages.m pass WAY_COUNT=2 HOLD_PER_SET=1
+
 pipeline:
 	$(CHECK) pipeline hfg_pipeline.m pass
 
 pipeline_rows:
-	$(CHECK) pipeline_rows hfg_pipeline.m pass BANK_COUNT=1 ROW_COUNT=2
+	$(CHECK) pipeline_rows hfg_pipeline.m pass BANK_COUNT=1 ROW_COUNT=2 $(ONE_ENTRY)
+
+pipeline_ways:
+	$(CHECK) pipeline_ways hfg_pipeline.m pass BANK_COUNT=1 WAY_COUNT=2 TAG_COUNT=2 $(ONE_ENTRY)
+
+pipeline_completion_slot:
+	$(CHECK) pipeline_completion_slot hfg_pipeline.m pass COMPLETION_SLOTS=1
 
 acked_entry_matches:
 	$(FAULT) acked_entry_matches hfg_messages.m "drop flag with no writeback to drop" KEEP_ACKED_NO_MATCH=0
@@ -102,14 +119,23 @@ grant_before_writeback:
 one_inflight_entry:
 	$(FAULT) one_inflight_entry hfg_messages.m "deadlock" IFT_COUNT=1
 
-no_l2_bypass:
-	$(FAULT) no_l2_bypass hfg_pipeline.m "tag state at L1 differs" KEEP_BYPASS_L2=0
+no_fold:
+	$(FAULT) no_fold hfg_pipeline.m "tag state at L1 differs" KEEP_FOLD=0
+
+no_l3_bypass:
+	$(FAULT) no_l3_bypass hfg_pipeline.m "tag state at L1 differs" KEEP_BYPASS_L3=0
 
 no_buffer_bypass:
 	$(FAULT) no_buffer_bypass hfg_pipeline.m "tag state at L1 differs" KEEP_BYPASS_BUFFER=0
 
-oldest_update_first:
-	$(FAULT) oldest_update_first hfg_pipeline.m "tag state at L1 differs" KEEP_NEWEST_FIRST=0
+select_misses_add:
+	$(FAULT) select_misses_add hfg_pipeline.m "tag state at L1 differs" KEEP_ADD_IN_SELECT=0
+
+no_merge:
+	$(FAULT) no_merge hfg_pipeline.m "tag state at L1 differs" KEEP_MERGE=0
+
+build_on_own_row:
+	$(FAULT) build_on_own_row hfg_pipeline.m "no update lost" BANK_COUNT=1 WAY_COUNT=2 TAG_COUNT=2 $(ONE_ENTRY) KEEP_ROW_AHEAD=0
 
 bypass_ignores_row:
 	$(FAULT) bypass_ignores_row hfg_pipeline.m "tag state at L1 differs" BANK_COUNT=1 ROW_COUNT=2 KEEP_ROW_MATCH=0
@@ -118,7 +144,10 @@ update_beside_lookup:
 	$(FAULT) update_beside_lookup hfg_pipeline.m "lookup and update in one bank" KEEP_LOOKUP_FIRST=0
 
 lookup_ignores_full_buffer:
-	$(FAULT) lookup_ignores_full_buffer hfg_pipeline.m "update buffer overflow" KEEP_WAIT_WHEN_FULL=0
+	$(FAULT) lookup_ignores_full_buffer hfg_pipeline.m "update buffer overflow" BANK_COUNT=1 ROW_COUNT=3 $(ONE_ENTRY) KEEP_WAIT_WHEN_FULL=0
+
+lower_candidate_passes:
+	$(FAULT) lower_candidate_passes hfg_pipeline.m "lookup and update in one bank" COMPLETION_SLOTS=1 KEEP_FIRST_CANDIDATE=0
 
 compare_at_l1:
 	$(FAULT) compare_at_l1 hfg_pipeline.m "tracker result at L1 differs" KEEP_COMPARE_AT_L0=0

@@ -36,6 +36,9 @@ const
   DEVICE_REFILL_AFTER_DONE: 0;
   DEVICE_WAITS_ON_REQUEST: 0;
 
+  -- Snoop hold of G1 (0 behind reports of its own line, 1 behind every earlier report of its set)
+  HOLD_PER_SET: 0;
+
 type
   Line: scalarset(LINE_COUNT);
   Way: scalarset(WAY_COUNT);
@@ -101,6 +104,7 @@ type
     version: Version;
     drop: boolean;
     entry: TrackerId;
+    reports_ahead: 0..GRANT_SLOTS;
   end;
 
   DeviceState: enum { DevInvalid, DevShared, DevExclusive, DevFill, DevUpgrade };
@@ -276,6 +280,13 @@ begin
   return n;
 end;
 
+procedure hold_snoop(i: IftId);
+begin
+  if HOLD_PER_SET = 1 then
+    ift[i].reports_ahead := grant_reports();
+  end;
+end;
+
 function report_pending(l: Line): boolean;
 var found: boolean;
 begin
@@ -393,9 +404,15 @@ var l: Line;
 begin
   l := ift[i].line;
 
-  -- The gateway holds a snoop until the grant report of its line has left on cmp_*
-  if KEEP_SNOOP_AFTER_REPORT = 1 & report_pending(l) then
-    return false;
+  -- The gateway holds a snoop until the grant reports that it waits for have left on cmp_*
+  if KEEP_SNOOP_AFTER_REPORT = 1 then
+    if HOLD_PER_SET = 1 then
+      if ift[i].reports_ahead > 0 then
+        return false;
+      end;
+    elsif report_pending(l) then
+      return false;
+    end;
   end;
   if DEVICE_WAITS_ON_REQUEST = 1
      & (device[l].state = DevFill | device[l].state = DevUpgrade) then
@@ -729,6 +746,7 @@ ruleset i: IftId do
       if tag_hit(l) then
         ift[i].state := IftSnoop;
         snoop_order_add(i);
+        hold_snoop(i);
         if op = RdOwn then
           invalidate_tag(l);
         else
@@ -743,6 +761,7 @@ ruleset i: IftId do
       elsif recovery & KEEP_RECOVERY = 1 then
         ift[i].state := IftSnoop;
         snoop_order_add(i);
+        hold_snoop(i);
       else
         ift[i].state := IftCompletion;
       end;
@@ -958,6 +977,13 @@ begin
     device[m.line].writeback_open := false;
 
   case CmpGrantInstalled:
+    if HOLD_PER_SET = 1 then
+      for i: IftId do
+        if ift[i].state = IftSnoop & ift[i].reports_ahead > 0 then
+          ift[i].reports_ahead := ift[i].reports_ahead - 1;
+        end;
+      end;
+    end;
     l := m.line;
     if KEEP_D4_USE = 1 then
       if device[l].state != DevFill & device[l].state != DevUpgrade then

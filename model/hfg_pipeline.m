@@ -8,33 +8,38 @@ const
   TRACKER_COUNT: 1;
   IFT_COUNT: 2;
   SNOOP_SLOTS: 2;
+  COMPLETION_SLOTS: 2;
   REPORT_SLOTS: 1;
   RX_DEPTH: 1;
-  BUFFER_DEPTH: 2;
 
   -- Pipeline rules (1 keeps the rule, 0 drops it to see the model fail)
-  KEEP_BYPASS_L2: 1;
-  KEEP_BYPASS_BUFFER: 1;
-  KEEP_NEWEST_FIRST: 1;
-  KEEP_ROW_MATCH: 1;
+  KEEP_FIRST_CANDIDATE: 1;
+  KEEP_WB_FIRST: 1;
+  KEEP_RESERVE_AT_L0: 1;
+  KEEP_COMPARE_AT_L0: 1;
   KEEP_LOOKUP_FIRST: 1;
   KEEP_WAIT_WHEN_FULL: 1;
-  KEEP_COMPARE_AT_L0: 1;
-  KEEP_RESERVE_AT_L0: 1;
-  KEEP_WB_FIRST: 1;
+  KEEP_ADD_IN_SELECT: 1;
+  KEEP_ROW_MATCH: 1;
+  KEEP_BYPASS_L3: 1;
+  KEEP_BYPASS_BUFFER: 1;
+  KEEP_FOLD: 1;
+  KEEP_ROW_AHEAD: 1;
+  KEEP_MERGE: 1;
 
 type
   Bank: scalarset(BANK_COUNT);
-  Row: 0..ROW_COUNT - 1;
+  Row: scalarset(ROW_COUNT);
   Way: 0..WAY_COUNT - 1;
   TagId: scalarset(TAG_COUNT);
   TrackerId: 0..TRACKER_COUNT - 1;
-  IftId: 0..IFT_COUNT - 1;
+  IftId: scalarset(IFT_COUNT);
   RxIndex: 0..RX_DEPTH - 1;
-  BufferIndex: 0..BUFFER_DEPTH - 1;
+  Slot: 0..1;
 
   Op: enum { RdShared, RdOwn };
   Kind: enum { KindWriteback, KindAbsent, KindForward, KindGrant };
+  Source: enum { SourceWriteback, SourceAbsent, SourceHead };
   Outcome: enum { OutNone, OutSnoop, OutCompletion, OutSlotData, OutReport };
 
   WayEntry: record
@@ -53,6 +58,7 @@ type
     exclusive: boolean;
   end;
 
+  -- L1: the row selects were found in L0
   Lookup: record
     valid: boolean;
     message: Message;
@@ -60,21 +66,38 @@ type
     match: boolean;
     entry: TrackerId;
     expected_match: boolean;
+    bypass: boolean;
+    slot_hit: array[Slot] of boolean;
   end;
 
-  Update: record
+  -- L2: the way results (view) and the row copy they came from
+  Decision: record
     valid: boolean;
     message: Message;
     ift: IftId;
-    outcome: Outcome;
+    match: boolean;
     entry: TrackerId;
-    write: boolean;
+    view: Image;
+    row: Image;
+    row_ahead: boolean;
+  end;
+
+  -- L3: the new row
+  Change: record
+    valid: boolean;
+    bank: Bank;
+    row: Row;
     image: Image;
   end;
 
-  BufferEntry: record
+  BufferSlot: record
+    valid: boolean;
     row: Row;
     image: Image;
+  end;
+  Buffer: record
+    slot: array[Slot] of BufferSlot;
+    oldest: Slot;
   end;
 
   Tracker: record
@@ -99,8 +122,7 @@ type
 var
   sram: array[Bank] of array[Row] of Image;
   rdata: array[Bank] of Image;
-  buffer: array[Bank] of array[BufferIndex] of BufferEntry;
-  buffer_count: array[Bank] of 0..BUFFER_DEPTH;
+  buffer: array[Bank] of Buffer;
   reference: array[Bank] of array[Row] of Image;
 
   rx: array[RxIndex] of Message;
@@ -108,10 +130,12 @@ var
   tracker: array[TrackerId] of Tracker;
   ift: array[IftId] of IftEntry;
   snoop_slots_used: 0..SNOOP_SLOTS;
+  completion_slots_used: 0..COMPLETION_SLOTS;
   report_slots_used: 0..REPORT_SLOTS;
 
   l1: Lookup;
-  l2: Update;
+  l2: Decision;
+  l3: Change;
 
 -- Helpers
 
@@ -146,9 +170,19 @@ begin
   return e;
 end;
 
+function row_matches(a: Row; b: Row): boolean;
+begin
+  return a = b | KEEP_ROW_MATCH = 0;
+end;
+
+function buffer_full(b: Bank): boolean;
+begin
+  return buffer[b].slot[0].valid & buffer[b].slot[1].valid;
+end;
+
 function bank_blocked(b: Bank): boolean;
 begin
-  return KEEP_WAIT_WHEN_FULL = 1 & buffer_count[b] = BUFFER_DEPTH;
+  return KEEP_WAIT_WHEN_FULL = 1 & buffer_full(b) & l3.valid & l3.bank = b;
 end;
 
 function free_ift(): boolean;
@@ -173,58 +207,131 @@ begin
   end;
 end;
 
-function l0_candidate(): boolean;
+function writeback_waiting(): boolean;
 begin
-  if exists t: TrackerId do
-       tracker[t].valid & tracker[t].before_l0 & !bank_blocked(tracker[t].bank) end then
-    return true;
+  return exists t: TrackerId do tracker[t].valid & tracker[t].before_l0 end;
+end;
+
+function absent_waiting(): boolean;
+begin
+  return exists i: IftId do ift[i].state = IftParked end;
+end;
+
+function source_present(s: Source): boolean;
+begin
+  switch s
+  case SourceWriteback: return writeback_waiting();
+  case SourceAbsent: return absent_waiting();
+  else return rx_count > 0;
   end;
-  if exists i: IftId do ift[i].state = IftParked & !bank_blocked(ift[i].bank) end then
-    return true;
-  end;
-  if rx_count > 0 then
-    if !bank_blocked(rx[0].bank) then
-      if rx[0].kind = KindForward then
-        return KEEP_RESERVE_AT_L0 = 0 | (free_ift() & snoop_slots_used < SNOOP_SLOTS);
-      else
-        return KEEP_RESERVE_AT_L0 = 0 | report_slots_used < REPORT_SLOTS;
+end;
+
+-- The bank that a source reads, valid only for a writeback or the RX head
+function source_bank(s: Source): Bank;
+var b: Bank;
+begin
+  undefine b;
+  if s = SourceWriteback then
+    for t: TrackerId do
+      if tracker[t].valid & tracker[t].before_l0 then
+        b := tracker[t].bank;
       end;
+    end;
+  else
+    b := rx[0].bank;
+  end;
+  return b;
+end;
+
+function source_ready(s: Source): boolean;
+begin
+  switch s
+  case SourceWriteback:
+    return !bank_blocked(source_bank(s));
+  case SourceAbsent:
+    return KEEP_RESERVE_AT_L0 = 0 | completion_slots_used < COMPLETION_SLOTS;
+  else
+    if bank_blocked(rx[0].bank) then
+      return false;
+    end;
+    if KEEP_RESERVE_AT_L0 = 0 then
+      return true;
+    end;
+    if rx[0].kind = KindForward then
+      return free_ift() & snoop_slots_used < SNOOP_SLOTS
+             & completion_slots_used < COMPLETION_SLOTS;
+    end;
+    return report_slots_used < REPORT_SLOTS;
+  end;
+end;
+
+-- Sources in arbitration order
+function source_at(k: 0..2): Source;
+begin
+  if KEEP_WB_FIRST = 1 then
+    switch k
+    case 0: return SourceWriteback;
+    case 1: return SourceAbsent;
+    else return SourceHead;
+    end;
+  end;
+  switch k
+  case 0: return SourceAbsent;
+  case 1: return SourceHead;
+  else return SourceWriteback;
+  end;
+end;
+
+function can_pass(): boolean;
+var first_seen: boolean;
+begin
+  first_seen := false;
+  for k: 0..2 do
+    if !first_seen & source_present(source_at(k)) then
+      if source_ready(source_at(k)) then
+        return true;
+      end;
+      first_seen := KEEP_FIRST_CANDIDATE = 1;
     end;
   end;
   return false;
 end;
 
--- Tag state seen at L1: the L2 image, then the bank's update buffer, then the SRAM
-procedure bypass_view(b: Bank; r: Row; base: Image; exact: boolean; var view: Image);
-var found: boolean;
+-- Slot that a row from L3 takes in a bank that writes no row in this cycle
+function add_target(b: Bank): Slot;
 begin
-  view := base;
-  found := false;
-  if (exact | KEEP_BYPASS_L2 = 1) & l2.valid & l2.write then
-    if l2.message.bank = b & (l2.message.row = r | (!exact & KEEP_ROW_MATCH = 0)) then
-      view := l2.image;
-      found := true;
-    end;
+  if KEEP_MERGE = 1 & buffer[b].slot[1].valid & buffer[b].slot[1].row = l3.row then
+    return 1;
   end;
-  if (exact | KEEP_BYPASS_BUFFER = 1) & !found then
-    for k: BufferIndex do
-      if k < buffer_count[b] then
-        if buffer[b][k].row = r | (!exact & KEEP_ROW_MATCH = 0) then
-          if exact | KEEP_NEWEST_FIRST = 1 | !found then
-            view := buffer[b][k].image;
-          end;
-          found := true;
+  if KEEP_MERGE = 1 & buffer[b].slot[0].valid & buffer[b].slot[0].row = l3.row then
+    return 0;
+  end;
+  if buffer[b].slot[0].valid then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- Newest copy of a row: L3, the newer buffer slot holding it, then the SRAM
+function newest_is_sequential(b: Bank; r: Row): boolean;
+var image: Image;
+    found: boolean;
+begin
+  image := sram[b][r];
+  if l3.valid & l3.bank = b & l3.row = r then
+    image := l3.image;
+  else
+    found := false;
+    for k: Slot do
+      if buffer[b].slot[k].valid & buffer[b].slot[k].row = r then
+        if !found | k != buffer[b].oldest then
+          image := buffer[b].slot[k].image;
         end;
+        found := true;
       end;
     end;
   end;
-end;
-
-function view_is_sequential(b: Bank; r: Row): boolean;
-var view: Image;
-begin
-  bypass_view(b, r, sram[b][r], true, view);
-  return view = reference[b][r];
+  return image = reference[b][r];
 end;
 
 startstate
@@ -236,7 +343,10 @@ begin
     end;
     undefine rdata[b];
     undefine buffer[b];
-    buffer_count[b] := 0;
+    for k: Slot do
+      buffer[b].slot[k].valid := false;
+    end;
+    buffer[b].oldest := 0;
   end;
   undefine rx;
   rx_count := 0;
@@ -249,11 +359,14 @@ begin
     ift[i].state := IftFree;
   end;
   snoop_slots_used := 0;
+  completion_slots_used := 0;
   report_slots_used := 0;
   undefine l1;
   l1.valid := false;
   undefine l2;
   l2.valid := false;
+  undefine l3;
+  l3.valid := false;
 end;
 
 -- Environment: RX queue, east ports, home and TX
@@ -290,8 +403,7 @@ end;
 
 ruleset t: TrackerId; b: Bank; r: Row; g: TagId do
   rule "writeback accepted"
-    !tracker[t].valid & !tracker_hit(b, r, g)
-    & !(exists u: TrackerId do tracker[u].valid & tracker[u].before_l0 end)
+    !tracker[t].valid & !tracker_hit(b, r, g) & !writeback_waiting()
   ==>
   begin
     tracker[t].valid := true;
@@ -319,7 +431,7 @@ ruleset t: TrackerId do
     tracker[t].valid & tracker[t].acknowledged
     & !(exists i: IftId do ift[i].state = IftRespond & ift[i].entry = t end)
     & !(l1.valid & l1.match & l1.entry = t)
-    & !(l2.valid & l2.outcome = OutSlotData & l2.entry = t)
+    & !(l2.valid & l2.match & l2.entry = t)
   ==>
   begin
     undefine tracker[t];
@@ -362,99 +474,343 @@ begin
   report_slots_used := report_slots_used - 1;
 end;
 
--- One core_clk cycle of L0, L1 and L2
+-- One core_clk cycle of L0 to L3
 
--- The clock stops when no stage has work, so a state with nothing enabled is a deadlock
-rule "clock"
-  l1.valid | l2.valid | (exists b: Bank do buffer_count[b] > 0 end) | l0_candidate()
-==>
-var pick: Lookup;
-    picked: boolean;
-    lookup_bank: Bank;
-    view: Image;
-    next_image: Image;
-    outcome: Outcome;
-    hit: boolean;
-    done: boolean;
-    write_bank: array[Bank] of boolean;
-    next_l2: Update;
-    match: boolean;
-    entry: TrackerId;
+function clock_enabled(): boolean;
 begin
-  -- L0: writeback, parked absent answer, then the RX head
+  return l1.valid | l2.valid | l3.valid
+         | (exists b: Bank do buffer[b].slot[0].valid | buffer[b].slot[1].valid end)
+         | can_pass();
+end;
+
+procedure cycle(absent: IftId);
+var hit: boolean;
+    hit_way: Way;
+    free: boolean;
+    free_way: Way;
+    way: Way;
+    entry: WayEntry;
+    changed: boolean;
+    outcome: Outcome;
+    base: Image;
+    new_image: Image;
+    sequential: Image;
+    next_l3: Change;
+    row: Image;
+    view: Image;
+    match: boolean;
+    next_l2: Decision;
+    first: Source;
+    first_seen: boolean;
+    first_reads: boolean;
+    first_bank: Bank;
+    source: Source;
+    picked: boolean;
+    pick: Lookup;
+    reads: boolean;
+    lookup_bank: Bank;
+    done: boolean;
+    drain: array[Bank] of boolean;
+    add: boolean;
+    kept: array[Slot] of boolean;
+    merged: array[Slot] of boolean;
+    target: Slot;
+    appended: boolean;
+    spare: BufferSlot;
+    spare_hit: boolean;
+    keep_row: boolean;
+begin
+  -- L2: decide from the way results and build the new row
+  undefine next_l3;
+  next_l3.valid := false;
+  changed := false;
+  undefine new_image;
+  if l2.valid then
+    alias m: l2.message do
+      hit := false;
+      free := false;
+      undefine hit_way;
+      undefine free_way;
+      if m.kind != KindAbsent then
+        for w: Way do
+          if l2.view[w].valid & l2.view[w].tag = m.tag then
+            hit := true;
+            hit_way := w;
+          end;
+        end;
+        for w: Way do
+          if !free & !l2.view[w].valid then
+            free := true;
+            free_way := w;
+          end;
+        end;
+      end;
+      undefine way;
+      undefine entry;
+      outcome := OutNone;
+
+      switch m.kind
+      case KindWriteback:
+        if hit then
+          way := hit_way;
+          entry.valid := false;
+          changed := true;
+        end;
+
+      case KindAbsent:
+        if l2.match then
+          outcome := OutSlotData;
+        else
+          outcome := OutCompletion;
+        end;
+
+      case KindForward:
+        if l2.match then
+          outcome := OutSlotData;
+        elsif hit then
+          outcome := OutSnoop;
+          way := hit_way;
+          if m.op = RdOwn then
+            entry.valid := false;
+            changed := true;
+          else
+            entry := l2.view[hit_way];
+            entry.exclusive := false;
+            changed := l2.view[hit_way].exclusive;
+          end;
+        else
+          outcome := OutCompletion;
+        end;
+
+      case KindGrant:
+        outcome := OutReport;
+        if hit then
+          way := hit_way;
+          entry := l2.view[hit_way];
+          entry.exclusive := m.exclusive;
+          changed := l2.view[hit_way].exclusive != m.exclusive;
+        elsif free then
+          way := free_way;
+          entry.valid := true;
+          entry.tag := m.tag;
+          entry.exclusive := m.exclusive;
+          changed := true;
+        else
+          error "grant to a full set";
+        end;
+      end;
+
+      -- Apply the change to the row copy, and to the way results for the sequential order
+      if m.kind != KindAbsent then
+        base := l2.row;
+        if KEEP_ROW_AHEAD = 1 & l2.row_ahead then
+          if !l3.valid then
+            error "row ahead missing from L3";
+          end;
+          base := l3.image;
+        end;
+        new_image := base;
+        sequential := l2.view;
+        if changed then
+          new_image[way] := entry;
+          sequential[way] := entry;
+        end;
+        reference[m.bank][m.row] := sequential;
+      end;
+      if changed then
+        next_l3.valid := true;
+        next_l3.bank := m.bank;
+        next_l3.row := m.row;
+        next_l3.image := new_image;
+      end;
+
+      -- In-flight entry and slots, with a completion sent at once
+      if m.kind = KindForward | m.kind = KindAbsent then
+        alias e: ift[l2.ift] do
+          completion_slots_used := completion_slots_used - 1;
+          if outcome = OutSnoop then
+            if !e.snoop_slot then
+              error "snoop reached L2 without a snoop slot";
+            end;
+            e.state := IftSnoop;
+          else
+            if e.snoop_slot then
+              e.snoop_slot := false;
+              snoop_slots_used := snoop_slots_used - 1;
+            end;
+            if outcome = OutSlotData then
+              e.state := IftRespond;
+              e.entry := l2.entry;
+            else
+              undefine e;
+              e.state := IftFree;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- L1: take the newest copy by the selects from L0, fold in the change that L2 makes now
+  undefine next_l2;
+  next_l2.valid := false;
+  if l1.valid then
+    alias m: l1.message do
+      next_l2.valid := true;
+      next_l2.message := m;
+      if m.kind = KindForward | m.kind = KindAbsent then
+        next_l2.ift := l1.ift;
+      end;
+
+      if KEEP_COMPARE_AT_L0 = 1 | m.kind = KindWriteback then
+        match := l1.match;
+        if match | m.kind = KindWriteback then
+          next_l2.entry := l1.entry;
+        end;
+      else
+        match := tracker_hit(m.bank, m.row, m.tag);
+        if match then
+          next_l2.entry := tracker_hit_entry(m.bank, m.row, m.tag);
+        end;
+      end;
+      if match != l1.expected_match then
+        error "tracker result at L1 differs from sequential execution";
+      end;
+      next_l2.match := match;
+
+      if m.kind = KindAbsent then
+        next_l2.row_ahead := false;
+      else
+        row := rdata[m.bank];
+        if KEEP_BYPASS_L3 = 1 & l1.bypass & l3.valid then
+          row := l3.image;
+        elsif KEEP_BYPASS_BUFFER = 1 & l1.slot_hit[0] then
+          row := buffer[m.bank].slot[0].image;
+        elsif KEEP_BYPASS_BUFFER = 1 & l1.slot_hit[1] then
+          row := buffer[m.bank].slot[1].image;
+        end;
+        view := row;
+        next_l2.row_ahead := false;
+        if KEEP_FOLD = 1 & l2.valid & changed
+           & l2.message.bank = m.bank & row_matches(l2.message.row, m.row) then
+          view := new_image;
+          next_l2.row_ahead := true;
+        end;
+        if view != reference[m.bank][m.row] then
+          error "tag state at L1 differs from sequential execution";
+        end;
+        next_l2.view := view;
+        if KEEP_ROW_AHEAD = 0 | !next_l2.row_ahead then
+          next_l2.row := row;
+        end;
+      end;
+    end;
+  end;
+
+  -- L0: the first candidate in priority order, and the banks that it leaves free to write
+  undefine first;
+  undefine first_bank;
+  first_seen := false;
+  for k: 0..2 do
+    if !first_seen & source_present(source_at(k)) then
+      first := source_at(k);
+      first_seen := true;
+    end;
+  end;
+  first_reads := first_seen & first != SourceAbsent;
+  if first_reads then
+    first_bank := source_bank(first);
+  end;
+  for b: Bank do
+    drain[b] := buffer[b].slot[buffer[b].oldest].valid
+                & (KEEP_LOOKUP_FIRST = 0 | !first_reads | first_bank != b | bank_blocked(b));
+  end;
+
+  -- Pass the first candidate, or with a lower one passing, the first ready
   undefine pick;
   pick.valid := false;
   picked := false;
-
-  for t: TrackerId do
-    if !picked & tracker[t].valid & tracker[t].before_l0 then
-      if !bank_blocked(tracker[t].bank) then
+  undefine source;
+  first_seen := false;
+  for k: 0..2 do
+    if !picked & !first_seen & source_present(source_at(k)) then
+      if source_ready(source_at(k)) then
         picked := true;
-        pick.message.kind := KindWriteback;
-        pick.message.bank := tracker[t].bank;
-        pick.message.row := tracker[t].row;
-        pick.message.tag := tracker[t].tag;
-        pick.entry := t;
-      end;
-    end;
-  end;
-
-  for i: IftId do
-    if !picked & ift[i].state = IftParked then
-      if !bank_blocked(ift[i].bank) then
-        picked := true;
-        pick.message.kind := KindAbsent;
-        pick.message.bank := ift[i].bank;
-        pick.message.row := ift[i].row;
-        pick.message.tag := ift[i].tag;
-        pick.ift := i;
-      end;
-    end;
-  end;
-
-  -- Without the writeback priority, the RX head may pass a waiting writeback
-  if KEEP_WB_FIRST = 0 & picked & pick.message.kind = KindWriteback & rx_count > 0 then
-    if !bank_blocked(rx[0].bank) then
-      picked := false;
-      undefine pick;
-      pick.valid := false;
-    end;
-  end;
-
-  if !picked & rx_count > 0 then
-    if !bank_blocked(rx[0].bank) then
-      if rx[0].kind = KindForward then
-        if KEEP_RESERVE_AT_L0 = 0
-           | (free_ift() & snoop_slots_used < SNOOP_SLOTS) then
-          picked := true;
-          pick.message := rx[0];
-        end;
+        source := source_at(k);
       else
-        if KEEP_RESERVE_AT_L0 = 0 | report_slots_used < REPORT_SLOTS then
-          picked := true;
-          pick.message := rx[0];
-        end;
+        first_seen := KEEP_FIRST_CANDIDATE = 1;
       end;
     end;
   end;
 
+  reads := false;
+  undefine lookup_bank;
   if picked then
+    switch source
+    case SourceWriteback:
+      for t: TrackerId do
+        if tracker[t].valid & tracker[t].before_l0 then
+          pick.message.kind := KindWriteback;
+          pick.message.bank := tracker[t].bank;
+          pick.message.row := tracker[t].row;
+          pick.message.tag := tracker[t].tag;
+          pick.entry := t;
+        end;
+      end;
+    case SourceAbsent:
+      pick.message.kind := KindAbsent;
+      pick.message.bank := ift[absent].bank;
+      pick.message.row := ift[absent].row;
+      pick.message.tag := ift[absent].tag;
+      pick.ift := absent;
+    else
+      pick.message := rx[0];
+    end;
     pick.valid := true;
-    lookup_bank := pick.message.bank;
 
     -- Compare with every tracker entry
     pick.expected_match := tracker_hit(pick.message.bank, pick.message.row, pick.message.tag);
-    if pick.message.kind = KindWriteback then
+    if pick.message.kind = KindWriteback | pick.message.kind = KindGrant then
       pick.match := false;
       pick.expected_match := false;
-      tracker[pick.entry].before_l0 := false;
+      if pick.message.kind = KindWriteback then
+        tracker[pick.entry].before_l0 := false;
+      end;
     else
       pick.match := pick.expected_match;
-      pick.entry := tracker_hit_entry(pick.message.bank, pick.message.row, pick.message.tag);
+      if pick.match then
+        pick.entry := tracker_hit_entry(pick.message.bank, pick.message.row, pick.message.tag);
+      end;
+    end;
+
+    -- Find where the newest copy of the row will be in L1
+    if pick.message.kind = KindAbsent then
+      pick.bypass := false;
+      pick.slot_hit[0] := false;
+      pick.slot_hit[1] := false;
+    else
+      reads := true;
+      lookup_bank := pick.message.bank;
+      pick.bypass := l2.valid & l2.message.kind != KindAbsent
+                     & l2.message.bank = pick.message.bank
+                     & row_matches(l2.message.row, pick.message.row);
+      for k: Slot do
+        alias s: buffer[pick.message.bank].slot[k] do
+          pick.slot_hit[k] := s.valid & row_matches(s.row, pick.message.row);
+        end;
+        if KEEP_ADD_IN_SELECT = 1 & l3.valid & l3.bank = pick.message.bank then
+          if add_target(pick.message.bank) = k & row_matches(l3.row, pick.message.row) then
+            pick.slot_hit[k] := true;
+          end;
+        end;
+      end;
+      if drain[lookup_bank] then
+        error "lookup and update in one bank in one cycle";
+      end;
     end;
 
     -- Take the RX head and its reservations
-    if pick.message.kind = KindForward | pick.message.kind = KindGrant then
+    if source = SourceHead then
       for k: RxIndex do
         if k < rx_count - 1 then
           rx[k] := rx[k + 1];
@@ -487,6 +843,12 @@ begin
     if pick.message.kind = KindAbsent then
       ift[pick.ift].state := IftPipe;
     end;
+    if pick.message.kind = KindForward | pick.message.kind = KindAbsent then
+      if completion_slots_used >= COMPLETION_SLOTS then
+        error "forward or absent answer passed L0 without a completion slot";
+      end;
+      completion_slots_used := completion_slots_used + 1;
+    end;
     if pick.message.kind = KindGrant then
       if report_slots_used >= REPORT_SLOTS then
         error "grant passed L0 without a report slot";
@@ -501,186 +863,117 @@ begin
     end;
   end;
 
-  -- Bank access: the lookup has the bank, every other bank writes its oldest update
-  for b: Bank do
-    write_bank[b] := buffer_count[b] > 0 & (KEEP_LOOKUP_FIRST = 0 | !picked | b != lookup_bank);
-    if write_bank[b] & picked & b = lookup_bank then
-      error "lookup and update in one bank in one cycle";
+  -- Keep the bypass flag and the SRAM row only where L1 will use them
+  keep_row := reads;
+  if reads then
+    pick.bypass := pick.bypass & changed;
+    if (KEEP_BYPASS_L3 = 1 & pick.bypass)
+       | (KEEP_BYPASS_BUFFER = 1 & (pick.slot_hit[0] | pick.slot_hit[1])) then
+      keep_row := false;
     end;
   end;
 
-  -- L1: bypass, compare against the sequential order, decide
-  undefine next_l2;
-  next_l2.valid := false;
-  if l1.valid then
-    alias m: l1.message do
-      bypass_view(m.bank, m.row, rdata[m.bank], false, view);
-      if view != reference[m.bank][m.row] then
-        error "tag state at L1 differs from sequential execution";
-      end;
-
-      if KEEP_COMPARE_AT_L0 = 1 | m.kind = KindWriteback then
-        match := l1.match;
-        entry := l1.entry;
-      else
-        match := tracker_hit(m.bank, m.row, m.tag);
-        entry := tracker_hit_entry(m.bank, m.row, m.tag);
-      end;
-      if match != l1.expected_match then
-        error "tracker result at L1 differs from sequential execution";
-      end;
-
-      next_image := view;
-      hit := false;
-      for w: Way do
-        if view[w].valid & view[w].tag = m.tag then
-          hit := true;
-        end;
-      end;
-      outcome := OutNone;
-
-      switch m.kind
-      case KindWriteback:
-        for w: Way do
-          if view[w].valid & view[w].tag = m.tag then
-            undefine next_image[w];
-            next_image[w].valid := false;
-          end;
-        end;
-
-      case KindAbsent:
-        if match then
-          outcome := OutSlotData;
-        else
-          outcome := OutCompletion;
-        end;
-
-      case KindForward:
-        if match then
-          outcome := OutSlotData;
-        elsif hit then
-          outcome := OutSnoop;
-          for w: Way do
-            if view[w].valid & view[w].tag = m.tag then
-              if m.op = RdOwn then
-                undefine next_image[w];
-                next_image[w].valid := false;
-              else
-                next_image[w].exclusive := false;
-              end;
-            end;
-          end;
-        else
-          outcome := OutCompletion;
-        end;
-
-      case KindGrant:
-        outcome := OutReport;
-        done := false;
-        for w: Way do
-          if view[w].valid & view[w].tag = m.tag then
-            next_image[w].exclusive := m.exclusive;
-            done := true;
-          end;
-        end;
-        for w: Way do
-          if !done & !view[w].valid then
-            next_image[w].valid := true;
-            next_image[w].tag := m.tag;
-            next_image[w].exclusive := m.exclusive;
-            done := true;
-          end;
-        end;
-      end;
-
-      reference[m.bank][m.row] := next_image;
-      next_l2.valid := true;
-      next_l2.message := m;
-      if m.kind = KindForward | m.kind = KindAbsent then
-        next_l2.ift := l1.ift;
-      end;
-      next_l2.outcome := outcome;
-      next_l2.entry := entry;
-      next_l2.write := next_image != view;
-      if next_l2.write then
-        next_l2.image := next_image;
-      else
-        clear_image(next_l2.image);
-      end;
-      if m.kind = KindWriteback then
-        next_l2.entry := l1.entry;
-      elsif outcome != OutSlotData then
-        undefine next_l2.entry;
-      end;
-    end;
-  end;
-
-  -- Clock edge: SRAM read and writes, update buffers
+  -- Clock edge: SRAM read, oldest row written, L3 row into the buffer
   for b: Bank do
-    if picked & b = lookup_bank then
+    if keep_row & b = lookup_bank then
       rdata[b] := sram[b][pick.message.row];
     else
       undefine rdata[b];
     end;
   end;
   for b: Bank do
-    if write_bank[b] then
-      sram[b][buffer[b][0].row] := buffer[b][0].image;
-      for k: BufferIndex do
-        if k < buffer_count[b] - 1 then
-          buffer[b][k] := buffer[b][k + 1];
-        end;
+    alias u: buffer[b] do
+      if drain[b] then
+        sram[b][u.slot[u.oldest].row] := u.slot[u.oldest].image;
       end;
-      undefine buffer[b][buffer_count[b] - 1];
-      buffer_count[b] := buffer_count[b] - 1;
-    end;
-  end;
-
-  -- L2: update buffer, in-flight entry, east and TX queues
-  if l2.valid then
-    if l2.write then
-      if buffer_count[l2.message.bank] >= BUFFER_DEPTH then
+      add := l3.valid & l3.bank = b;
+      for k: Slot do
+        kept[k] := u.slot[k].valid & !(drain[b] & k = u.oldest);
+        merged[k] := KEEP_MERGE = 1 & add & u.slot[k].valid & u.slot[k].row = l3.row;
+      end;
+      if merged[1] | (!merged[0] & kept[0]) then
+        target := 1;
+      else
+        target := 0;
+      end;
+      appended := add & !(merged[target] & kept[target]);
+      if appended & kept[target] then
         error "update buffer overflow";
       end;
-      buffer[l2.message.bank][buffer_count[l2.message.bank]].row := l2.message.row;
-      buffer[l2.message.bank][buffer_count[l2.message.bank]].image := l2.image;
-      buffer_count[l2.message.bank] := buffer_count[l2.message.bank] + 1;
-    end;
-    if l2.message.kind = KindForward | l2.message.kind = KindAbsent then
-      alias e: ift[l2.ift] do
-        if l2.outcome = OutSnoop then
-          if !e.snoop_slot then
-            error "snoop reached L2 without a snoop slot";
-          end;
-          e.state := IftSnoop;
+      if add then
+        u.slot[target].valid := true;
+        u.slot[target].row := l3.row;
+        u.slot[target].image := l3.image;
+      end;
+      if appended then
+        if kept[1 - target] then
+          u.oldest := 1 - target;
         else
-          if e.snoop_slot then
-            e.snoop_slot := false;
-            snoop_slots_used := snoop_slots_used - 1;
-          end;
-          if l2.outcome = OutSlotData then
-            e.state := IftRespond;
-            e.entry := l2.entry;
-          else
-            undefine e;
-            e.state := IftFree;
-          end;
+          u.oldest := target;
+        end;
+      elsif drain[b] then
+        u.oldest := 1 - u.oldest;
+      end;
+      for k: Slot do
+        if !kept[k] & !(add & k = target) then
+          undefine u.slot[k];
+          u.slot[k].valid := false;
+        end;
+      end;
+      if !u.slot[0].valid & !u.slot[1].valid then
+        u.oldest := 0;
+      end;
+
+      -- Keep the older row in slot 0. Merging leaves at most one slot per set, so the slot
+      -- numbers change nothing but the count of states.
+      if KEEP_MERGE = 1 & u.oldest = 1 then
+        spare := u.slot[0];
+        u.slot[0] := u.slot[1];
+        u.slot[1] := spare;
+        u.oldest := 0;
+        if reads & b = lookup_bank then
+          spare_hit := pick.slot_hit[0];
+          pick.slot_hit[0] := pick.slot_hit[1];
+          pick.slot_hit[1] := spare_hit;
         end;
       end;
     end;
   end;
 
   -- Pipeline registers
+  l3 := next_l3;
   l2 := next_l2;
   l1 := pick;
+end;
+
+-- The clock stops when no stage has work, so a state with nothing enabled is a deadlock
+rule "clock"
+  !absent_waiting() & clock_enabled()
+==>
+var done: boolean;
+begin
+  done := false;
+  for i: IftId do
+    if !done then
+      done := true;
+      cycle(i);
+    end;
+  end;
+end;
+
+-- Any parked absent answer may be the one that L0 takes
+ruleset i: IftId do
+  rule "clock with absent answer"
+    ift[i].state = IftParked & clock_enabled()
+  ==>
+  begin
+    cycle(i);
+  end;
 end;
 
 -- Checks
 
 invariant "no update lost"
   forall b: Bank do forall r: Row do
-    view_is_sequential(b, r)
+    newest_is_sequential(b, r)
   end end;
-
-invariant "update buffer within its depth"
-  forall b: Bank do buffer_count[b] <= BUFFER_DEPTH end;
