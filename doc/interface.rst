@@ -613,6 +613,9 @@ specification, section Lookup pipeline, gives the decisions that these outcomes 
      - A WbAck acts at decode, ahead of all forwards and grants queued before it, and the entry stops
        matching from the next L0 cycle. Its writeback-done report leaves on ``cmp_*`` in report order, and
        the acknowledgment does not wait for ``cmp_ready``.
+   * - absent answer and an RX message at L0
+     - The order between the absent answer's completion on TX and the message's outcome (a report on
+       ``cmp_*`` or an answer on TX) is free.
    * - snoop answers out of order
      - Answers are accepted in any order and matched by ``snprsp_id``. Their order on TX is free, and home
        matches them by host tag.

@@ -419,6 +419,28 @@ module hfg_tb;
     end
   endtask
 
+  // A set in the bank, none of whose lines the device holds or has requested
+  function automatic int empty_set(int bank);
+    int set;
+    do set = 4 * random_range(0, 255) + bank;
+    while (device.used_in_set(new_line(set, 2)) != 0);
+    return set;
+  endfunction
+
+  // The grant, the fillers and the forward of the granted line leave the host in consecutive RX slots, so
+  // that they pass L0 in consecutive cycles
+  task automatic grant_then_forward(logic [39:0] line, bit exclusive, logic [39:0] fillers[$], logic [1:0] op);
+    int tag;
+    while (host.queued() != 0 || grant_requests.size() != 0 || host.credits < fillers.size() + 2)
+      @(posedge core_clk);
+    if (!device.request(line, exclusive)) fail($sformatf("device could not request line %h", line));
+    host.take_grant_requests();
+    foreach (fillers[i]) void'(host.send_forward(fillers[i], random_op()));
+    tag = host.send_forward(line, op);
+    wait_snooped(tag, "of a forward behind the grant of its line");
+    wait_answered(tag);
+  endtask
+
   task automatic wait_snooped(int tag, string what);
     longint start = cycle;
     while (!snooped(tag)) begin
@@ -994,10 +1016,13 @@ module hfg_tb;
   // Full tables and back-pressure on every east channel
   task automatic test_stalls();
     logic [39:0] bank_lines[$];
+    logic [39:0] granted[$];
+    logic [39:0] line;
     longint start;
     longint snoops;
     longint reports;
     int fill;
+    int count;
     limit_cycles = 90000;
     bring_up();
     clear_counters();
@@ -1070,6 +1095,48 @@ module hfg_tb;
     device.answer_hold = 0;
     wait_forwards_done();
     device.absent_first = 0;
+    acquire(pool[0:179], 1);
+
+    // The ports cannot hold an absent answer at L0 for a completion slot, because TX never stops and the 16
+    // slots outnumber the completions that can wait. Absent answers instead take L0 ahead of grants of one
+    // bank waiting in the RX queue, so that the bank writes its buffered rows in the answers' cycles. Two
+    // grants share each set, and a forward of every granted line must then find it.
+    note("absent answers ahead of grants of one bank");
+    for (int round = 0; round < 8; round++) begin
+      granted.delete();
+      count = 0;
+      device.answer_hold = 1;
+      device.wb_hold = 1;
+      for (int i = 0; i < 8; i++) begin
+        line = pool[8 * round + i];
+        if (forward(line, OP_RDSHARED) >= 0) begin
+          void'(device.evict_line(line));
+          count++;
+        end
+      end
+      while (device.outstanding_snoops() < count) @(posedge core_clk);
+      device.wb_hold = 0;
+      wait_writebacks_accepted();
+      for (int i = 0; i < 4; i++) begin
+        line = new_line(empty_set(round % 4), 2);
+        granted.push_back(line);
+        granted.push_back(new_line(int'(set_of(line)), 2));
+        void'(device.request(granted[2 * i], 0));
+        void'(device.request(granted[2 * i + 1], 1));
+      end
+      host.take_grant_requests();
+      cycles(round);
+      device.absent_first = 1;
+      device.answer_hold = 0;
+      start = cycle;
+      while (grants.size() != 0 || host.queued() != 0) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000) fail("grants behind absent answers never reported");
+      end
+      foreach (granted[i]) void'(forward(granted[i], OP_RDSHARED));
+      wait_forwards_done();
+      device.absent_first = 0;
+    end
     acquire(pool[0:179], 1);
 
     note("snpreq_ready patterns under bursts of snoops");
@@ -1174,8 +1241,10 @@ module hfg_tb;
     longint window_start;
     logic [39:0] bank_lines[$];
     logic [39:0] set_lines[$];
+    logic [39:0] fillers[$];
     logic [39:0] line;
     int set;
+    int bank;
     limit_cycles = 60000;
     bring_up();
     clear_counters();
@@ -1230,6 +1299,26 @@ module hfg_tb;
       wait_forwards_done();
       wait_writebacks_accepted();
     end
+
+    // The forward must see the grant's tag whether the grant's row is in L2 (fold), in L3, entering the
+    // update buffer, in the buffer or back in the bank. Fillers miss in other banks, which lets the bank
+    // write the row, or in the grant's bank or set, which keeps the row buffered.
+    note("grant and then a forward of its line, 0 to 4 messages apart");
+    for (int round = 0; round < 30; round++) begin
+      bank = random_range(0, 3);
+      fillers.delete();
+      set = empty_set(bank);
+      line = new_line(set, 2);
+      for (int i = 0; i < round % 5; i++) begin
+        case (round / 5 % 3)
+          0: fillers.push_back(new_line(4 * random_range(0, 255) + (bank + 1 + i % 3) % 4, 3));
+          1: fillers.push_back(new_line(4 * random_range(0, 255) + bank, 3));
+          default: fillers.push_back(new_line(set, 3));
+        endcase
+      end
+      grant_then_forward(line, round % 2 == 1, fillers, round < 15 ? OP_RDSHARED : random_op());
+    end
+    wait_forwards_done();
 
     note("miss stream in one bank");
     for (int i = 0; i < 200; i++) begin
