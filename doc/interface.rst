@@ -380,8 +380,9 @@ one edge. A reset must stay asserted for at least 8 cycles of its clock with the
 32 ``rx_fclk`` cycles with ``core_clk`` running, so that the drain ends before release. If it is released
 earlier, flits stay ignored until the drain ends and STATUS bit 3 clears. The drain cannot end while
 ``core_rst_n`` is asserted, so after a release of ``rx_rst_n`` during a core reset no flit is accepted until
-the core reset ends. Flits from the eighth or ninth ``rx_fclk`` edge after ``core_rst_n`` rises are then
-accepted, and STATUS bit 3 clears by the thirteenth ``core_clk`` edge.
+the core reset ends. Counted in ``rx_fclk`` edges after ``core_rst_n`` rises, flits at the first six edges
+are then ignored, those at the seventh and eighth may be accepted or ignored, each whole and in order, and
+flits from the ninth edge on are accepted. STATUS bit 3 clears by the thirteenth ``core_clk`` edge.
 
 After ``core_rst_n`` the gateway goes through these steps.
 

@@ -977,6 +977,32 @@ of a tap. The hold buffers take the following share of their channels, with abou
      - 180, 13 um2
      - 15%
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``f82932c``, the last change to ``rtl/``. Its layout (run 09 in ``runs/``) has
+the figures below. After the freeze, every RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - synthesized cells, as the sign-off size check counts them
+     - 44,297
+   * - cells after layout, without fill and taps
+     - 59,762
+   * - standard-cell area
+     - 9,454 um2
+   * - macro area
+     - 10,550 um2 (ten SRAMs)
+   * - core
+     - 164.862 x 230.85 um (38,058 um2), 53.0% used
+   * - die
+     - 169.182 x 235.17 um (39,787 um2)
+
 Bus wires over the macros
 -------------------------
 
@@ -1302,12 +1328,13 @@ written by someone other than the RTL's author. You choose a run with the plusar
        mix with frequent evictions
    * - stalls
      - Full in-flight table and RX queue with answers held and then given out of order, answers given one at
-       a time from the highest entry down, ``snpreq_ready`` and ``cmp_ready`` held low and at random, a full
-       tracker with snoop back-pressure
+       a time from the highest entry down, parked absent answers meeting grants of one bank at L0,
+       ``snpreq_ready`` and ``cmp_ready`` held low and at random, a full tracker with snoop back-pressure
    * - banks
      - Snooped invalidates over random sets that visit the four banks in turn and in one bank, messages of
-       one line and of one set back to back, a miss stream in one bank, and a miss stream whose host uses
-       each returned credit 5 cycles late (``FIGURE host_delay_fwd_per_cycle``)
+       one line and of one set back to back, a grant and then a forward of its line 0 to 4 messages apart, a
+       miss stream in one bank, and a miss stream whose host uses each returned credit 5 cycles late
+       (``FIGURE host_delay_fwd_per_cycle``)
    * - csr
      - Register map, strobes, channel order, unmapped addresses, ``CREDIT_BATCH``, ERROR clearing, counters
        against the testbench's own counts, the in-flight table read back, a read and a write at once
@@ -1362,7 +1389,10 @@ results were folded builds its new row in L2 on the row in L3. A row of a set th
 merges into its slot. Each of these rules, and the arbiter's wait on its first candidate, has a variant
 that drops it and fails. The model leaves out the in-flight table, sends a completion at its decision and
 sees slot reservations at once. To stay within five minutes, the runs of one bank have one in-flight entry,
-so only the run of two banks lets forwards pass L0 in consecutive cycles.
+so only the run of two banks lets forwards pass L0 in consecutive cycles. The case of variant
+``lower_candidate_passes``, an absent answer waiting for a completion slot with a grant behind it, cannot
+be built from the ports, because TX never stops and the 16 completion slots do not fill (at most 7 were
+in use in any testbench run). The stalls run comes nearest, with parked absent answers meeting grants.
 
 The message model holds one set, so rule G1 per set, as built, holds a snoop behind every earlier grant
 report there. ``messages_hold_per_set`` checks that rule, and the other message checks hold a snoop only

@@ -92,6 +92,26 @@ in ``images/``.
      - 0
      - 9,454
      - 59,762
+   * - 08
+     - ``35f102f``
+     - whole ``make signoff`` from a clean clone
+     - sign-off +35.4
+     - 0
+     - sign-off +0.9
+     - 0
+     - 0
+     - 9,454
+     - 59,762
+   * - 09
+     - ``602a734``
+     - whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - sign-off +35.4
+     - 0
+     - sign-off +0.9
+     - 0
+     - 0
+     - 9,454
+     - 59,762
 
 Records:
 
@@ -102,6 +122,8 @@ Records:
   shift-mode margin, and the unbuffered scan outputs.
 - ``run07_outline_grid.rst``: the IR drop at the in-flight table SRAMs, the outline fixed for 53%
   utilization, and rule G1 per set.
+- ``run08_09_whole_signoff.rst``: the two whole runs from a clean clone, the record file renewed, and
+  the first SIGNOFF PASS.
 
 Tracker depth
 -------------
@@ -110,4 +132,5 @@ The first synthesis of the full RTL (run 01's netlist) counted 47,448 cells at `
 32. On the RTL of ``a3052ed`` the synthesis counts 44,062 cells at 32 entries and 41,837 at 24, both
 with the flow's synthesis script at eight and four threads. Both lie below the planned 50,000, and 32
 lies nearest, so the depth stays at 32. After layout the block holds 59,844 cells (run 06), of which
-the hold buffers and port buffers are the growth beyond the synthesized logic.
+the hold buffers and port buffers are the growth beyond the synthesized logic. The RTL frozen at
+``f82932c`` synthesizes to 44,307 cells at 32 entries and holds 59,762 after layout (run 09).

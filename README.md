@@ -5,58 +5,73 @@ directory forwards read-shared, read-own and invalidate requests for device-owne
 four RX lanes. The gateway looks each one up in its owned-line tags and its writeback race tracker,
 snoops the device on the east edge when the device holds the line, and returns the line or a
 completion to home over four TX lanes. It also carries the device's writebacks to home. The block is
-one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with about 60,000 cells after
-layout (59,844 in run 06) and ten SRAM macros.
+one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with 59,762 cells after layout
+(run 09) and ten SRAM macros.
 
-<img src="runs/images/run05_routed.png" width="260" alt="Routed layout of hfg, run 05">
+<img src="runs/images/run07_routed.png" width="260" alt="Routed layout of hfg, runs 07 to 09">
 
-**Status: not signed off.** The last whole sign-off run (run 05) failed on shift-mode hold by 5 ps,
-16 unbuffered scan outputs, 35 unread inputs not yet listed, and IR drop of 2.17%. The first three
-are fixed and passed their checks in run 06, which ran only the sign-off command's slack, electrical,
-placement and structure checks. RTL freeze has not been declared. The open items, each with its
-figure, are in `signoff/pending`, and the run records in `runs/` give the figures' sources.
+**Status: SIGNOFF PASS in run 09.** The RTL is frozen at commit `f82932c` (specification, section RTL
+freeze): 9,454 um2 of standard cells and 10,550 um2 of SRAMs in a core of 164.862 x 230.85 um, which
+53% utilization and an outline 1.4 times taller than wide give. Run 09 is a whole `make signoff` from
+a clean checkout of commit `602a734`. The testbench gained two cases after run 09 (`3196725`), which the
+sign-off command's bench and mutant checks passed in a CI run of a clean clone, but no whole run has
+taken. `signoff/pending` lists no open item, and the run records in `runs/` give each figure's source.
 
 ## Targets and results
 
+The sign-off command measures the rows marked "sign-off"; the project's scripts in `scripts/`
+measure the rest, on the same final layout.
+
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| core_clk period at SS, setup slack | 941 ps, >= 0 | +23.2 ps | 06 (sign-off `slack`) |
-| Hold slack, every mode and corner | >= 0 | +3.9 ps | 06 (sign-off `slack`) |
-| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 05 |
-| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 05 |
-| RX pins to snoop request, no contention | <= 10 cycles | 9.06 | 05; about 13.1 by analysis with another line's grant ahead (open) |
-| core_clk skew, SS / FF | 80 ps | 62.4 / 46.9 ps | 03 |
-| core_clk insertion, SS / FF | 350 ps | 297.7 / 180.6 ps | 03 |
-| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 3.3 / 4.5 ps | 03 |
-| TX lane window, worst lane, SS / FF | 50 ps | 13.6 / 6.9 ps | 03 |
-| TX window centre from tx_fclk, SS / FF | +-80 ps | +8.7 / +10.3 ps | 03 |
-| Utilization | 53% | 55.0% (missed) | 06 |
-| Outline, height over width | about 1.4 | 1.39 | 06 |
-| SLVT share of cells | <= 25% | 1.0% | 06 |
-| Flops behind clock gates | >= 85% | 97.3% | 03 |
-| Idle power over full-load power | <= 15% | not measured (open) | |
-| Static IR drop, VDD / VSS (estimate) | 2% | 2.17% (missed) / passed | 05 |
-| DRC, LVS, routing | clean | passed | 05 |
-| Scan shift through all 16 chains | every chain | passed | 03 |
-| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 03 |
-| Bench, coverage, mutants | sign-off bars | passed | 05 |
+| core_clk period at SS, setup slack | 941 ps, >= 0 | +35.4 ps | 09 (sign-off `slack`) |
+| Hold slack, every mode and corner | >= 0 | +0.9 ps (func, FF) | 09 (sign-off `slack`) |
+| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 09 (sign-off `goals`) |
+| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 09 (sign-off `goals`) |
+| RX pins to snoop request, no contention | <= 10 cycles | 8.97 | 09 (sign-off `goals`) |
+| The same, behind a grant of another set | <= 10 cycles | 8.78 | 09 (bench, races run) |
+| Forwards per cycle, host 5 cycles late with its credits | >= 1.0 | 1.0 | 09 (bench, banks run) |
+| core_clk skew, SS / FF | 80 ps | 33.9 / 33.4 ps | 09 |
+| core_clk insertion, SS / FF | 350 ps | 306.4 / 192.0 ps | 09 |
+| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 4.9 / 8.1 ps | 09 |
+| TX lane window, worst lane, SS / FF | 50 ps | 16.0 / 7.6 ps | 09 |
+| TX window centre from tx_fclk, SS / FF | +-80 ps | -1.8 / +4.1 ps | 09 |
+| Utilization | 53% | 53.04% | 09 |
+| Outline, height over width | about 1.4 | 1.39 | 09 |
+| SLVT share of cells | <= 25% | 1.3% | 09 |
+| Flops behind clock gates | >= 85% | 97.4% | 09 |
+| Idle power over full-load power | <= 15% | 13.8% | 09 |
+| Static IR drop, VDD / VSS (estimate) | 2% | 1.48% / 1.64% | 09 (sign-off `ir`) |
+| DRC, LVS, routing | clean | passed | 09 (sign-off) |
+| Scan shift through all 16 chains | every chain | passed | 09 |
+| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 09 |
+| Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed | 09 (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
 estimates.
 
 ## Known weaknesses
 
+- Hold slack at the fast corner is +0.9 ps in sign-off, so little margin is left for a different
+  extraction or a later ECO.
 - About 4,700 hold buffers sit in front of scan inputs, because the chains are stitched by location
   before the clock tree, so that neighbouring flops often hang on different branches.
-- A four-state simulation of the workload run on the synthesized or placed netlist shows the TX lanes
-  unknown from cycle 618, where the RTL is known. The power simulations start the netlist from random
-  two-state values, as the sign-off gate simulation does. The cause has not been found.
+- A four-state simulation of the workload run on the synthesized or final netlist shows the TX lanes
+  unknown from the first snoop answer on. The epoch flop has no reset, and synthesis keeps its
+  unknown power-up value, where the RTL's if statement settles it. Each answer's epoch is compared
+  with that value, and the unknown result then opens the forward-buffer and TX clock gates. In
+  silicon the epoch only has to agree with its own copy in the snoop IDs: runs with the epoch forced
+  to 0 and to 1 both pass and give the same TX, report and snoop traffic cycle by cycle. The power
+  simulations start the netlist from random two-state values, as the sign-off gate simulation does.
 - The epoch bit is one bit wide, so a snoop left unanswered across two core resets looks current. The
   interface requires the device to answer every snoop of one epoch before the second reset ends.
 - `fwd_per_cycle` reads exactly 1.0 in the workload run, and 0.997 to 1.001 over other seeds.
-- One mutant of the RX elastic buffer's reset handshake (one edge less of margin) shows in no
-  zero-delay simulation.
-- Review findings R23 to R25 are open (`doc/design_review.rst`).
+- Two mutants survive the testbench. One sticks an in-flight entry's parked flag at 0, which no port
+  can show, because a parked entry's only later event, the table read, clears the flag either way.
+  The other weakens the RX elastic buffer's drain handshake, which changes behaviour only when
+  `rx_rst_n` is released during a core reset, and there by fewer edges than the interface allows.
+- The testbench drives `cfg_clk` 47.5% high, so that a test clock mux stuck in test mode shows in
+  zero-delay simulation. The constraints assume 50%.
 
 ## Building
 
@@ -69,11 +84,12 @@ command's early check of the placed design, and the floorplan and scan check.
 | --- | --- |
 | `make place` | synthesis, floorplan, scan flops, power grid, placement and scan chains |
 | `make gds views` | clock trees, routing, ECO, fill, GDS and the hand-off views (LEF, Liberty per corner, SPEF, netlist, SDC per mode) |
-| `make signoff` | everything above, the whole sign-off run and the project's checks |
+| `make signoff` | everything above, the whole sign-off run and the project's checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's checks of the targets that the sign-off command does not measure |
-| `make model` | the Murphi protocol models (outside CI, about ten minutes) |
+| `make model` | the Murphi protocol models (outside CI, about 20 minutes) |
 
 `build/` holds every product and is never committed. Make it a link to a cache folder if you like.
+A whole `make signoff` takes about 15 minutes to GDS and 50 minutes of sign-off at eight threads.
 
 ## Tools
 
