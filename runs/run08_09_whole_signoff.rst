@@ -84,8 +84,8 @@ is listed), ``record`` (written, not compared).
      - +-80 ps
 
 Utilization 53.04% and 1.39 times taller than wide, SLVT 1.3% of cells, 97.4% of flops behind clock
-gates, an idle-power ratio of 13.8% (limit 15%), all 16 chains shifted, and no control output unknown after any reset in the
-four-state simulations of the RTL and the synthesized netlist.
+gates, an idle-power ratio of 13.8% (limit 15%), all 16 chains shifted, and no control output unknown
+after any reset in the four-state simulations of the RTL and the synthesized netlist.
 
 What was not checked
 --------------------
