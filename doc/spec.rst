@@ -1341,7 +1341,9 @@ written by someone other than the RTL's author. You choose a run with the plusar
    * - errors
      - Each protocol error, then traffic
    * - rx_reset
-     - ``rx_rst_n`` alone in mid-traffic, twice, with a forward at the first capturing edge after it ends
+     - ``rx_rst_n`` alone in mid-traffic, twice, with a forward at the first capturing edge after it ends,
+       then ``rx_rst_n`` released inside a core reset with flits at each edge up to the sixth after the core's
+       release
    * - core_reset
      - ``core_rst_n`` alone in mid-traffic with snoops outstanding and stale answers, a forward before the
        host's credit initialization, recovery and the flush marker

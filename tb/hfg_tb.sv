@@ -187,6 +187,7 @@ module hfg_tb;
   string       test_name;
   real         core_rise_ns = -1.0;
   real         cfg_rise_ns = -1.0;
+  real         rx_rise_ns = 0.0;
   bit          edge_check = 0;
   longint      limit_cycles = 0;
   longint      core_release_cycle = 0;
@@ -239,6 +240,7 @@ module hfg_tb;
   endtask
 
   always @(posedge core_clk) cycle <= cycle + 1;
+  always @(posedge rx_fclk) rx_rise_ns = $realtime;
 
   // Outputs are registered on their own clock, so they change only at its rising edge. A netlist run with
   // the kit's cell models adds a clock-to-output delay, so a change up to 50 ps after the edge counts.
@@ -1689,6 +1691,57 @@ module hfg_tb;
     end
     drain();
     csr_expect(CSR_ERROR, '0, '1, "ERROR after RX resets");
+
+    // Pulse rx_rst_n inside a core reset, with the core release at four rx_fclk phases
+    for (int round = 0; round < 4; round++) begin
+      real target = 0.05 + 0.25 * round;
+      real release_ns;
+
+      // Drain RX with a full-length reset and keep the lanes idle up to the core reset
+      host.rx_enable = 0;
+      cycles(4);
+      rx_rst_n = 1'b0;
+      repeat (40) @(posedge rx_fclk);
+      #0.6;
+      rx_rst_n = 1'b1;
+      start = cycle;
+      do begin
+        csr_read(CSR_STATUS, data);
+        if (cycle - start > 2000) fail("STATUS shows RX in reset long after rx_rst_n was released");
+      end while (data[3]);
+
+      do begin
+        @(posedge core_clk);
+        release_ns = core_rise_ns + 40.4 * period_ns - rx_rise_ns;
+      end while (release_ns - $floor(release_ns) < target || release_ns - $floor(release_ns) > target + 0.1);
+      fork
+        core_reset_pulse(40);
+        begin
+          wait (!core_rst_n);
+          repeat (2) @(posedge rx_fclk);
+          #0.3;
+          rx_rst_n = 1'b0;
+          repeat (4) @(posedge rx_fclk);
+          host.rx_junk = 1;
+          repeat (4 + 2 * round) @(posedge rx_fclk);
+          #0.6;
+          rx_rst_n = 1'b1;
+          note("rx_rst_n released inside the core reset");
+
+          // Send flits up to the sixth edge after the core release, none at the next two, then a forward
+          @(posedge core_rst_n);
+          repeat (6) @(posedge rx_fclk);
+          host.rx_junk = 0;
+          repeat (2) @(posedge rx_fclk);
+          host.send_error(forward_message(OP_RDOWN, 10'h3FE, 12'h0, miss_line()));
+        end
+      join
+      finish_core_reset();
+      csr_expect(CSR_PROTOCOL_ERRORS, 32'd1, '1, "PROTOCOL_ERRORS after flits around the core release");
+      csr_expect(CSR_ERROR, 32'h10, '1, "ERROR after flits around the core release");
+      csr_write(CSR_ERROR, 32'h10, 4'hF, 0);
+      drain();
+    end
     pass();
   endtask
 

@@ -66,10 +66,9 @@ estimates.
 - The epoch bit is one bit wide, so a snoop left unanswered across two core resets looks current. The
   interface requires the device to answer every snoop of one epoch before the second reset ends.
 - `fwd_per_cycle` reads exactly 1.0 in the workload run, and 0.997 to 1.001 over other seeds.
-- Two mutants survive the testbench. One sticks an in-flight entry's parked flag at 0, which no port
-  can show, because a parked entry's only later event, the table read, clears the flag either way.
-  The other weakens the RX elastic buffer's drain handshake, which changes behaviour only when
-  `rx_rst_n` is released during a core reset, and there by fewer edges than the interface allows.
+- One mutant survives the testbench: an in-flight entry's parked flag stuck at 0. No port can show
+  it, because a parked entry's only later event, the table read, clears the flag either way. An RTL
+  copy without the flag's hold term passes the stalls run too.
 - The testbench drives `cfg_clk` 47.5% high, so that a test clock mux stuck in test mode shows in
   zero-delay simulation. The constraints assume 50%.
 
