@@ -90,7 +90,8 @@ after any reset in the four-state simulations of the RTL and the synthesized net
 What was not checked
 --------------------
 
-The testbench changed after run 09 (``3196725``: two cases replayed from the pipeline model). That
-commit passed the sign-off command's bench (17 of 17 items, figures unchanged) and mutant checks in a
-partial run and in CI, but no whole run has taken it. Hold at FF is +0.9 ps, so the layout has almost no
+The testbench changed after run 09: ``3196725`` replays two cases from the pipeline model, and
+``ee9ed0d`` checks the RX drain after an ``rx_rst_n`` release inside a core reset, which catches the
+drain-handshake mutant. Both passed the sign-off command's bench (17 of 17 items, figures unchanged)
+and mutant checks in partial runs and in a CI run of a clean clone, but no whole run has taken them. Hold at FF is +0.9 ps, so the layout has almost no
 hold margin left for a later ECO.

@@ -13,7 +13,7 @@ one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with 59,762 ce
 **Status: SIGNOFF PASS in run 09.** The RTL is frozen at commit `f82932c` (specification, section RTL
 freeze): 9,454 um2 of standard cells and 10,550 um2 of SRAMs in a core of 164.862 x 230.85 um, which
 53% utilization and an outline 1.4 times taller than wide give. Run 09 is a whole `make signoff` from
-a clean checkout of commit `602a734`. The testbench gained two cases after run 09 (`3196725`), which the
+a clean checkout of commit `602a734`. The testbench gained cases after run 09 (`3196725`, `ee9ed0d`), which the
 sign-off command's bench and mutant checks passed in a CI run of a clean clone, but no whole run has
 taken. `signoff/pending` lists no open item, and the run records in `runs/` give each figure's source.
 
