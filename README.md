@@ -54,8 +54,9 @@ estimates.
 
 - Hold slack at the fast corner is +0.9 ps in sign-off, so little margin is left for a different
   extraction or a later ECO.
-- About 4,700 hold buffers sit in front of scan inputs, because the chains are stitched by location
-  before the clock tree, so that neighbouring flops often hang on different branches.
+- In run 09's netlist 5,833 of the 10,602 hold buffers sit in chains that end at a scan input,
+  because the chains are stitched by location before the clock tree, so that neighbouring flops often
+  hang on different branches. Stitching again by clock leaf after the tree would save most of them.
 - A four-state simulation of the workload run on the synthesized or final netlist shows the TX lanes
   unknown from the first snoop answer on. The epoch flop has no reset, and synthesis keeps its
   unknown power-up value, where the RTL's if statement settles it. Each answer's epoch is compared
