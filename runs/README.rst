@@ -112,6 +112,16 @@ in ``images/``.
      - 0
      - 9,454
      - 59,762
+   * - 10
+     - ``1bb5f2e``
+     - whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - sign-off +35.4
+     - 0
+     - sign-off +0.9
+     - 0
+     - 0
+     - 9,454
+     - 59,762
 
 Records:
 
@@ -122,7 +132,7 @@ Records:
   shift-mode margin, and the unbuffered scan outputs.
 - ``run07_outline_grid.rst``: the IR drop at the in-flight table SRAMs, the outline fixed for 53%
   utilization, and rule G1 per set.
-- ``run08_09_whole_signoff.rst``: the two whole runs from a clean clone, the record file renewed, and
+- ``run08_10_whole_signoff.rst``: the three whole runs from a clean clone, the record file renewed, and
   the first SIGNOFF PASS.
 
 Tracker depth

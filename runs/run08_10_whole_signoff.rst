@@ -1,11 +1,11 @@
-=====================================
-Runs 08 and 09: whole sign-off passes
-=====================================
+=======================================
+Runs 08 to 10: whole sign-off passes
+=======================================
 
-Both runs are a whole ``make signoff THREADS=8`` in a fresh clone with an empty ``build/`` and an empty
+Each run is a whole ``make signoff THREADS=8`` in a fresh clone with an empty ``build/`` and an empty
 home folder: every stage to GDS and the hand-off views, the sign-off command on both modes and all three
-corners, and the project's checks. Run 08 took commit ``35f102f``, run 09 commit ``602a734`` with
-``SIGNOFF_ARGS=--record``. The RTL, constraints and flow are the same in both and as in run 07, and the
+corners, and the project's checks. Run 08 took commit ``35f102f``, run 09 commit ``602a734`` and run
+10 commit ``1bb5f2e``, both with ``SIGNOFF_ARGS=--record``. The RTL, constraints and flow are the same in all three and as in run 07, and the
 final DEF of each is byte for byte run 07's, so run 07's picture shows their layout. Run 09's clock tree
 is in ``images/run09_clock_tree.png``.
 
@@ -87,11 +87,27 @@ Utilization 53.04% and 1.39 times taller than wide, SLVT 1.3% of cells, 97.4% of
 gates, an idle-power ratio of 13.8% (limit 15%), all 16 chains shifted, and no control output unknown
 after any reset in the four-state simulations of the RTL and the synthesized netlist.
 
+Run 10
+------
+
+Run 10 took the testbench as it landed after run 09: ``3196725`` replays two cases from the pipeline
+model, and ``ee9ed0d`` checks the RX drain after an ``rx_rst_n`` release inside a core reset. It
+renewed ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 218 s
+    PASS  gatesim      24 of 24 items passed, 1311 s
+    PASS  mutants      2 of 2 items passed, 2085 s
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hfg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal run 09's, and the record file did not change. The mutant check now catches 20 of
+20 in control logic, where run 09 left the drain-handshake mutant; over all modules it catches 29 of
+30, the survivor being an in-flight entry's parked flag that no port can show. Every project check passed again with
+run 09's figures, except the idle-power ratio, which reads 14.0% against 13.8%, because its activity
+comes from the changed testbench's idle and workload runs.
+
 What was not checked
 --------------------
 
-The testbench changed after run 09: ``3196725`` replays two cases from the pipeline model, and
-``ee9ed0d`` checks the RX drain after an ``rx_rst_n`` release inside a core reset, which catches the
-drain-handshake mutant. Both passed the sign-off command's bench (17 of 17 items, figures unchanged)
-and mutant checks in partial runs and in a CI run of a clean clone, but no whole run has taken them. Hold at FF is +0.9 ps, so the layout has almost no
-hold margin left for a later ECO.
+Hold at FF is +0.9 ps, so the layout has almost no hold margin left for a later ECO.

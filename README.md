@@ -6,16 +6,16 @@ four RX lanes. The gateway looks each one up in its owned-line tags and its writ
 snoops the device on the east edge when the device holds the line, and returns the line or a
 completion to home over four TX lanes. It also carries the device's writebacks to home. The block is
 one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with 59,762 cells after layout
-(run 09) and ten SRAM macros.
+(run 10) and ten SRAM macros.
 
-<img src="runs/images/run07_routed.png" width="260" alt="Routed layout of hfg, runs 07 to 09">
+<img src="runs/images/run07_routed.png" width="260" alt="Routed layout of hfg, runs 07 to 10">
 
-**Status: SIGNOFF PASS in run 09.** The RTL is frozen at commit `f82932c` (specification, section RTL
-freeze): 9,454 um2 of standard cells and 10,550 um2 of SRAMs in a core of 164.862 x 230.85 um, which
-53% utilization and an outline 1.4 times taller than wide give. Run 09 is a whole `make signoff` from
-a clean checkout of commit `602a734`. The testbench gained cases after run 09 (`3196725`, `ee9ed0d`), which the
-sign-off command's bench and mutant checks passed in a CI run of a clean clone, but no whole run has
-taken. `signoff/pending` lists no open item, and the run records in `runs/` give each figure's source.
+**Status: SIGNOFF PASS in runs 09 and 10.** The RTL is frozen at commit `f82932c` (specification,
+section RTL freeze): 9,454 um2 of standard cells and 10,550 um2 of SRAMs in a core of 164.862 x
+230.85 um, which 53% utilization and an outline 1.4 times taller than wide give. Run 10 is a whole
+`make signoff` from a clean checkout of commit `1bb5f2e`, which holds the testbench as it stands;
+later commits change only documents. `signoff/pending` lists no open item, and the run records in
+`runs/` give each figure's source.
 
 ## Targets and results
 
@@ -24,28 +24,28 @@ measure the rest, on the same final layout.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| core_clk period at SS, setup slack | 941 ps, >= 0 | +35.4 ps | 09 (sign-off `slack`) |
-| Hold slack, every mode and corner | >= 0 | +0.9 ps (func, FF) | 09 (sign-off `slack`) |
-| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 09 (sign-off `goals`) |
-| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 09 (sign-off `goals`) |
-| RX pins to snoop request, no contention | <= 10 cycles | 8.97 | 09 (sign-off `goals`) |
-| The same, behind a grant of another set | <= 10 cycles | 8.78 | 09 (bench, races run) |
-| Forwards per cycle, host 5 cycles late with its credits | >= 1.0 | 1.0 | 09 (bench, banks run) |
-| core_clk skew, SS / FF | 80 ps | 33.9 / 33.4 ps | 09 |
-| core_clk insertion, SS / FF | 350 ps | 306.4 / 192.0 ps | 09 |
-| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 4.9 / 8.1 ps | 09 |
-| TX lane window, worst lane, SS / FF | 50 ps | 16.0 / 7.6 ps | 09 |
-| TX window centre from tx_fclk, SS / FF | +-80 ps | -1.8 / +4.1 ps | 09 |
-| Utilization | 53% | 53.04% | 09 |
-| Outline, height over width | about 1.4 | 1.39 | 09 |
-| SLVT share of cells | <= 25% | 1.3% | 09 |
-| Flops behind clock gates | >= 85% | 97.4% | 09 |
-| Idle power over full-load power | <= 15% | 13.8% | 09 |
-| Static IR drop, VDD / VSS (estimate) | 2% | 1.48% / 1.64% | 09 (sign-off `ir`) |
-| DRC, LVS, routing | clean | passed | 09 (sign-off) |
-| Scan shift through all 16 chains | every chain | passed | 09 |
-| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 09 |
-| Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed | 09 (sign-off) |
+| core_clk period at SS, setup slack | 941 ps, >= 0 | +35.4 ps | 10 (sign-off `slack`) |
+| Hold slack, every mode and corner | >= 0 | +0.9 ps (func, FF) | 10 (sign-off `slack`) |
+| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 10 (sign-off `goals`) |
+| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 10 (sign-off `goals`) |
+| RX pins to snoop request, no contention | <= 10 cycles | 8.97 | 10 (sign-off `goals`) |
+| The same, behind a grant of another set | <= 10 cycles | 8.78 | 10 (bench, races run) |
+| Forwards per cycle, host 5 cycles late with its credits | >= 1.0 | 1.0 | 10 (bench, banks run) |
+| core_clk skew, SS / FF | 80 ps | 33.9 / 33.4 ps | 10 |
+| core_clk insertion, SS / FF | 350 ps | 306.4 / 192.0 ps | 10 |
+| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 4.9 / 8.1 ps | 10 |
+| TX lane window, worst lane, SS / FF | 50 ps | 16.0 / 7.6 ps | 10 |
+| TX window centre from tx_fclk, SS / FF | +-80 ps | -1.8 / +4.1 ps | 10 |
+| Utilization | 53% | 53.04% | 10 |
+| Outline, height over width | about 1.4 | 1.39 | 10 |
+| SLVT share of cells | <= 25% | 1.3% | 10 |
+| Flops behind clock gates | >= 85% | 97.4% | 10 |
+| Idle power over full-load power | <= 15% | 14.0% | 10 |
+| Static IR drop, VDD / VSS (estimate) | 2% | 1.48% / 1.64% | 10 (sign-off `ir`) |
+| DRC, LVS, routing | clean | passed | 10 (sign-off) |
+| Scan shift through all 16 chains | every chain | passed | 10 |
+| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 10 |
+| Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed | 10 (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
 estimates.
