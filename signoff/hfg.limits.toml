@@ -99,3 +99,8 @@ min = 0.5
 [[goal]]
 figure = "bench_rx_to_snoop_cycles"
 max = 10
+
+# outline at RTL freeze: 53% utilization of frozen cells, taps and SRAMs, 1.4 times taller than wide
+[[goal]]
+figure = "die_area_um2"
+max = 39800
