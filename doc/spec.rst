@@ -67,8 +67,12 @@ a reset synchronizer in its own domain. Its first two flops assert asynchronousl
 and two plain flops follow them, so ordinary logic sees a reset that asserts and releases at a clock edge
 and no pointer bit steps while the others hold. Only those first two flops have an asynchronous reset. All
 other flops reset synchronously, because ASAP7 has no scan flop with an asynchronous reset. A synchronous
-reset needs a running clock, so the clock gates are forced open while their domain's reset is asserted. The
-storage words of the elastic buffer are the one exception. They need no reset and hold unread flits. In
+reset needs a running clock, so the clock gates are forced open while their domain's reset is asserted.
+Registers that only hold data behind a valid flag that is reset need no reset: the storage words of the
+elastic buffer, the in-flight table's entry fields, the absent-line records and the scheduler's writeback
+words. The epoch bit has none either, because it only has to agree with its own copies in the snoop IDs. A
+four-state gate-level simulation must therefore initialize it (Forecourt-HFG integration notes, section
+Gate-level simulation). In
 ``test_mode`` the synchronized resets are held inactive. Section `Resets`_ describes what each reset does
 alone.
 
@@ -1048,8 +1052,12 @@ insertion budget, so the clock step sizes every clock gate to ICGx3 LVT before i
 The SRAM clock pins join the register tree rather than a macro tree of their own, which would clock them
 well ahead of their registers. The clock step takes each SRAM's clock gate off the tree while the register
 tree is built. It then hangs the gate, through a buffer of its own, on the net of its parent's tree whose
-arrival brings the SRAM clock pin closest to the registers' mean arrival at the slow corner. A gate that
-clocks several SRAMs drives them through one more buffer.
+arrival brings the SRAM clock pin closest to a goal set from the SRAM's own slacks. An SRAM input needs
+50 ps of hold, and a read path starts with a clock-to-output of 218 ps, so an SRAM clocked ahead of its
+registers gains on both. The goal is the arrival ahead of the registers' mean that lifts the inputs' hold
+at the fast corner to 15 ps, or that evens the input and read setup slacks where that is more, as long as
+the inputs keep 40 ps of setup and the read data 15 ps of hold. A gate that clocks several SRAMs drives them
+through one more buffer.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
@@ -1213,7 +1221,11 @@ measures this ratio on the final netlist with the activity of the testbench's id
 end of its workload run.
 
 All flops but the first two of each reset synchronizer are mux-D scan flops. Sixteen chains are balanced in
-length, each stays within one clock tree, and none ends on a synchronizer's first stage. Clock gates take
+length, each stays within one clock tree, and none ends on a synchronizer's first stage. The chains are
+stitched by location after global placement and linked again once the clock tree stands, leaf by leaf, so
+that a flop's scan input mostly comes from a flop of the same leaf net and needs no hold buffer. The flops
+of one leaf then stand together in a chain, and a synchronizer's second stage follows its first stage.
+Clock gates take
 ``scan_en`` on their test enable. ``scan_in`` enters through
 an AND with ``test_mode`` and ``scan_out`` leaves through one, so the scan ports carry no timed path in
 ``func``. ``scan_out`` is tied low in the RTL until the flow stitches the chains.

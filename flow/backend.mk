@@ -18,12 +18,14 @@ endef
 
 # Build the clock trees, take the port budgets from them and repair at both corners, then repair
 # hold in shift mode at the fast corner.
-$(BUILD)/cts.stamp: $(BUILD)/6_place.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/cts.tcl flow/shift_hold.tcl \
-		flow/clock_report.tcl FORCE
+$(BUILD)/cts.stamp: $(BUILD)/6_place.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/cts.tcl flow/scan_order.tcl \
+		flow/shift_hold.tcl flow/clock_report.tcl FORCE
 	$(stamp)
 $(BUILD)/7_cts.def: $(BUILD)/cts.stamp
 	@echo "flow: clock tree synthesis"
-	$(call layout,flow/cts.tcl,$(BUILD)/7_cts_func,DB_IN=$(BUILD)/6_place.odb SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)")
+	$(call layout,flow/cts.tcl,$(BUILD)/7_cts_func,DB_IN=$(BUILD)/6_place.odb SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" \
+		CHAINS_IN=$(BUILD)/5_stitch.chains)
+	@cp $(BUILD)/7_cts_func.chains $(BUILD)/7_cts.chains
 	@echo "flow: hold repair in shift mode"
 	$(call layout,flow/shift_hold.tcl,$(BUILD)/7_cts,DB_IN=$(BUILD)/7_cts_func.odb SDC=$(SHIFT_SDC) CORNERS=fast)
 	$(call clock_reports,$(BUILD)/7_cts)
@@ -45,16 +47,19 @@ $(BUILD)/9_route.def: $(BUILD)/route.stamp
 		DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)")
 route: $(BUILD)/9_route.def
 
-# sizing and hold buffers on the routed design, with the changed nets routed again
+# Sizing and hold buffers on the routed design, with the changed nets routed again. Hold is
+# repaired to a margin (ps) on the extracted wires in both modes, because the sign-off timer reads
+# up to about 1 ps less than the flow's.
+ECO_HOLD_MARGIN := 8
 $(BUILD)/eco.stamp: $(BUILD)/9_route.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl FORCE
 	$(stamp)
 $(BUILD)/10_eco.def: $(BUILD)/eco.stamp
 	@echo "flow: timing ECO"
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco_func,DB_IN=$(BUILD)/9_route.odb SDC=$(FUNC_SDC) \
-		DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)")
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)")
 	@echo "flow: hold ECO in shift mode"
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco,DB_IN=$(BUILD)/10_eco_func.odb SDC=$(SHIFT_SDC) CORNERS=fast \
-		ECO_HOLD_MARGIN=3 DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)")
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)")
 	$(call clock_reports,$(BUILD)/10_eco,$(BUILD)/10_eco.spef)
 eco: $(BUILD)/10_eco.def
 

@@ -320,10 +320,38 @@ proc hang_gate {gate net} {
     [$tap findITerm A] connect $net
 }
 
-# Hang each SRAM gate on its parent's tree: first on the nearest net of it, to measure the delay
-# from that net to the SRAMs, then on each of the six nets whose arrival should let the SRAMs meet
-# the registers' mean at the slow corner, keeping the best. A gate that drives several SRAMs gets
-# a buffer.
+# Return the worst slacks of the SRAMs' own paths: setup at the slow corner and hold at the fast
+# one, into their inputs and out of their read data.
+proc sram_slacks {srams} {
+    set worst [dict create setup_in 1e6 hold_in 1e6 setup_out 1e6 hold_out 1e6]
+    foreach inst $srams {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            set direction [get_property $pin direction]
+            if {[get_name $pin] eq "clk" || $direction ni {input output}} {
+                continue
+            }
+            set side [expr {$direction eq "input" ? "in" : "out"}]
+            foreach {key property} [list setup_$side slack_max hold_$side slack_min] {
+                set slack [get_property $pin $property]
+                if {[string is double -strict $slack] && $slack < [dict get $worst $key]} {
+                    dict set worst $key $slack
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+# Hang each SRAM gate on its parent's tree: first on the nearest net of it, to read the delay from
+# that net to the SRAMs and the SRAMs' slacks, then on each of the six nets whose arrival comes
+# nearest the goal, keeping the best. The goal is an arrival ahead of the registers' mean that
+# lifts the SRAM inputs' hold at the fast corner to its margin, or that evens the input and read
+# setup slacks where that is more, within the setup margin of the inputs and the hold margin of
+# the read data. Fast-corner clock delays are about 0.63 of the slow ones. A gate that drives
+# several SRAMs gets a buffer.
+set sram_setup_margin 40.0
+set sram_hold_margin 15.0
+set fast_over_slow 0.63
 estimate_parasitics -placement
 set core_registers [register_clock_pins core_clk]
 set core_mean [mean_arrival $core_registers slow]
@@ -350,15 +378,27 @@ dict for {gate parent} $sram_gates {
     estimate_parasitics -placement
     set net_arrival [lindex [lsearch -inline -index 0 $candidates $net] 2]
     set late [expr {[arrival [clock_pin [lindex $srams 0] clk] slow] - $core_mean}]
+    set slacks [sram_slacks $srams]
+    dict with slacks {
+        set for_hold [expr {($sram_hold_margin - $hold_in) / $fast_over_slow}]
+        set even [expr {($setup_in - $setup_out) / 2.0}]
+        set most [expr {min($setup_in - $sram_setup_margin, ($hold_out - $sram_hold_margin) / $fast_over_slow)}]
+        set least [expr {$sram_setup_margin - $setup_out}]
+    }
+    set ahead [expr {max($for_hold, $even)}]
+    set ahead [expr {$most >= $least ? max($least, min($most, $ahead)) : $even}]
+    set goal [expr {$late - $ahead}]
+    puts [format "cts: %s at %.1f ps from the register mean: setup in %.1f out %.1f, hold in %.1f out %.1f; goal %.1f ps" \
+        [$gate getName] $late {*}[lmap key {setup_in setup_out hold_in hold_out} {dict get $slacks $key}] $goal]
     set ranked [lsort -real -index 0 [lmap candidate $candidates {
-        list [expr {abs([lindex $candidate 2] - $net_arrival + $late)}] [lindex $candidate 0]
+        list [expr {abs([lindex $candidate 2] - $net_arrival + $late - $goal)}] [lindex $candidate 0]
     }]]
-    set best [list [expr {abs($late)}] $net]
+    set best [list [expr {abs($late - $goal)}] $net]
     foreach entry [lrange $ranked 0 5] {
         set net [lindex $entry 1]
         hang_gate $gate $net
         estimate_parasitics -placement
-        set error [expr {abs([arrival [clock_pin [lindex $srams 0] clk] slow] - $core_mean)}]
+        set error [expr {abs([arrival [clock_pin [lindex $srams 0] clk] slow] - $core_mean - $goal)}]
         if {$error < [lindex $best 0]} {
             set best [list $error $net]
         }
@@ -366,8 +406,10 @@ dict for {gate parent} $sram_gates {
     hang_gate $gate [lindex $best 1]
     estimate_parasitics -placement
     set late [expr {[arrival [clock_pin [lindex $srams 0] clk] slow] - $core_mean}]
-    puts [format "cts: %s clocked from %s, its %d SRAMs %.1f ps from the register mean" [$gate getName] \
-        [[[[dict get $sram_taps $gate] findITerm A] getNet] getName] [llength $srams] $late]
+    set slacks [sram_slacks $srams]
+    puts [format "cts: %s clocked from %s, its %d SRAMs %.1f ps from the register mean: setup in %.1f out %.1f, hold in %.1f out %.1f" \
+        [$gate getName] [[[[dict get $sram_taps $gate] findITerm A] getNet] getName] [llength $srams] $late \
+        {*}[lmap key {setup_in setup_out hold_in hold_out} {dict get $slacks $key}]]
 }
 set_dont_touch [get_cells [lmap gate [dict keys $sram_gates] {$gate getName}]]
 set moved [concat $moved [dict values $sram_taps]]
@@ -409,6 +451,9 @@ foreach iterm $test_inputs {
 }
 set_dont_touch [get_cells [concat clock_test_tap [lmap mux [dict values $muxes] {$mux getName}]]]
 
+# link the scan chains again by clock leaf, ahead of hold repair
+source [file dirname [info script]]/scan_order.tcl
+
 # legalize and check the root gates' distance from the root
 lappend moved $tap
 legalize
@@ -436,6 +481,83 @@ repair_timing -setup -setup_margin 10
 # 50 ps at the fast corner, which takes five BUFx2 but two HB4xp67.
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_buffers
+
+# Delay each input port that misses hold at its port buffer, so that its hold delay stands by the
+# port, ahead of every load, rather than in front of each register of a wide line path. The port
+# buffer itself becomes a hold buffer first, and more follow it where needed. The first round
+# measures that step at each port, the next two add what is left.
+# A port keeps at least 60 ps of setup slack at the slow corner. Clock ports are left alone.
+set port_hold_margin 8.0
+set port_hold_cell HB4xp67_ASAP7_75t_L
+proc port_slacks {} {
+    set found {}
+    set clock_ports [get_ports {core_clk cfg_clk rx_fclk}]
+    foreach port [get_ports -filter "direction == input"] {
+        if {$port in $clock_ports} {
+            continue
+        }
+        set hold [get_property $port slack_min]
+        set setup [get_property $port slack_max]
+        if {[string is double -strict $hold] && [string is double -strict $setup] && $hold < $::port_hold_margin} {
+            dict set found [get_name $port] [list $hold $setup]
+        }
+    }
+    return $found
+}
+proc delay_port {name} {
+    global block db
+    set net [port_net $name]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match input* [$inst getName]]} {
+            if {[[$inst getMaster] getName] ne $::port_hold_cell} {
+                $inst swapMaster [$db findMaster $::port_hold_cell]
+                return
+            }
+            set net [output_net $inst]
+        }
+    }
+    if {[driver_of $net] eq "NULL"} {
+        lassign [pin_location $name] x y
+    } else {
+        lassign [location [driver_of $net]] x y
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::port_hold_cell -location [list $x $y] \
+        -buffer_name port_hold -net_name port_hold
+}
+estimate_parasitics -placement
+set short [port_slacks]
+set step {}
+set short [dict filter $short script {name slacks} {expr {[lindex $slacks 1] > 100.0}}]
+dict for {name slacks} $short {
+    delay_port $name
+}
+estimate_parasitics -placement
+set after [port_slacks]
+foreach name [dict keys $short] {
+    set before [lindex [dict get $short $name] 0]
+    set now [expr {[dict exists $after $name] ? [lindex [dict get $after $name] 0] : $port_hold_margin}]
+    lappend step [expr {$now - $before}]
+}
+set step [expr {max(3.0, [lindex [lsort -real $step] [expr {[llength $step] / 2}]])}]
+puts [format "cts: %d input ports short of %.0f ps of hold, %.1f ps a buffer" [dict size $short] $port_hold_margin $step]
+for {set round 1} {$round <= 2} {incr round} {
+    set added 0
+    dict for {name slacks} [port_slacks] {
+        lassign $slacks hold setup
+        set count [expr {int(ceil(($port_hold_margin - $hold) / $step))}]
+        if {$setup - 1.6 * $count * $step < 60.0} {
+            continue
+        }
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            delay_port $name
+            incr added
+        }
+    }
+    estimate_parasitics -placement
+    puts [format "cts: round %d, %d port hold buffers, %d ports still short" $round $added [dict size [port_slacks]]]
+}
+
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $hold_buffers
 

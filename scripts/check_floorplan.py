@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--leaf-order", action="store_true",
+                        help="the DEF has its clock trees, and each chain must take the flops of a clock leaf together")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -101,7 +103,8 @@ def main():
         boxes[name] = (x, y, x + macro_width, y + macro_height)
 
     # utilization and outline
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values())
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in components.values()
+                    if not re.match(r"(FILLER|DECAP)", master))
     utilization = cell_area / (width * height)
     target = settings["core_utilization"]
     check("utilization", abs(utilization - target) <= 0.03,
@@ -255,6 +258,29 @@ def main():
     check("chain links", not broken, f"{len(broken)} links missing, such as {broken[:2]}" if broken else "every link of every chain is wired")
     ends = [members[-1] for members in chains.values() if re.search(r"first_stage", members[-1])]
     check("chain ends", not ends, f"chains end on synchronizer first stages {ends}" if ends else "no chain ends on a synchronizer's first stage")
+    # Chains ordered after the tree take a leaf's flops in one run; a synchronizer's second stage
+    # follows its first stage wherever its own leaf is.
+    if args.leaf_order:
+        split = []
+        all_leaves = set()
+        links = within = 0
+        for chain, members in chains.items():
+            leaves = [next(iter(load_of[(flop, "CLK")]), None) for flop in members]
+            if None in leaves:
+                split.append(f"chain {chain} has a flop without a clock net")
+                continue
+            order = [leaf for leaf, before in zip(leaves, [""] + members[:-1]) if "first_stage" not in before]
+            runs = [leaf for leaf, previous in zip(order, [None] + order[:-1]) if leaf != previous]
+            repeated = sorted({leaf for leaf in runs if runs.count(leaf) > 1})
+            if repeated:
+                split.append(f"chain {chain} leaves {repeated[:2]} in several runs")
+            all_leaves.update(leaves)
+            links += len(leaves) - 1
+            within += sum(first == second for first, second in zip(leaves, leaves[1:]))
+        if len(all_leaves) <= len(set().union(*clocks.values())):
+            split.append(f"{len(all_leaves)} clock nets at the scan flops: the DEF has no clock tree")
+        check("chain leaf order", not split and links > 0,
+              "; ".join(split[:3]) if split else f"each leaf's flops together in each chain, {within} of {links} links within one leaf")
     loose = [name for name in scan_flops if not load_of[(name, "SE")]]
     check("scan enable", not loose, f"{len(loose)} scan flops without scan enable" if loose else "every scan flop has its scan enable")
 
