@@ -23,6 +23,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/check_constraints.tcl flow/
 
 include tools/tools.mk
 include flow/backend.mk
+include flow/floorplan_image.mk
 include scripts/checks.mk
 
 .PHONY: all ci synth floorplan scan pdn global-place stitch place reports image eqcheck early \

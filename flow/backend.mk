@@ -100,4 +100,4 @@ $(BUILD)/10_eco.png $(BUILD)/10_eco_tree.png &: $(BUILD)/10_eco.def flow/layout_
 	@DEF=$(BUILD)/10_eco.def LAYOUT_IMAGE=$(abspath $(BUILD)/10_eco.png) TREE_IMAGE=$(abspath $(BUILD)/10_eco_tree.png) \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_images.tcl > $(BUILD)/images.log 2>&1 \
 		|| { tail -20 $(BUILD)/images.log; exit 1; }
-backend-images: $(BUILD)/10_eco.png $(BUILD)/10_eco_tree.png
+backend-images: $(BUILD)/10_eco.png $(BUILD)/10_eco_tree.png $(BUILD)/floorplan.png
