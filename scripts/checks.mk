@@ -7,7 +7,7 @@ include tools/checks_tools.mk
 CHECK_DEF ?= build/hfg/11_final.def
 CHECK_SPEF ?= build/hfg/10_eco.spef
 CHECK_NETLIST ?= build/hfg/11_final.v
-CHECK_CHAINS ?= build/hfg/5_stitch.chains
+CHECK_CHAINS ?= build/hfg/7_cts.chains
 CHECK_SYNTH_NETLIST ?= build/hfg/synth/hfg.v
 CHECK_SPEF_OPTION = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
@@ -21,11 +21,16 @@ check_tx_window_command = $(PYTHON) scripts/check_tx_window.py --def $(CHECK_DEF
 check_idle_power_command = $(PYTHON) scripts/check_idle_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
 	$(CHECK_SPEF_OPTION)
 check_scan_shift_command = $(PYTHON) scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
+check_scan_order_command = $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) \
+	--settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef --leaf-order
+report_instances_command = $(PYTHON) scripts/instance_report.py --netlist $(CHECK_NETLIST) \
+	--synth $(CHECK_SYNTH_NETLIST) --output build/checks/instances.rpt
 check_reset_x_command = $(PYTHON) scripts/check_reset_x.py
 check_reset_x_netlist_command = $(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_SYNTH_NETLIST)
+check_gate_x_command = $(PYTHON) scripts/check_gate_x.py --netlist $(CHECK_NETLIST)
 
 CHECKS := check_outline check_slvt check_clock_gating check_clock_tree check_rx_spread check_tx_window \
-	check_idle_power check_scan_shift check_reset_x check_reset_x_netlist
+	check_idle_power check_scan_shift check_scan_order check_reset_x check_reset_x_netlist report_instances check_gate_x
 
 .PHONY: checks test-checks $(subst _,-,$(CHECKS))
 

@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 tree_def=${1:-build/hfg/11_final.def}
 netlist=${2:-build/hfg/11_final.v}
-chains=${CHAINS:-build/hfg/5_stitch.chains}
+chains=${CHAINS:-build/hfg/7_cts.chains}
 work=build/checks/tests
 python=${PYTHON:-python3}
 mkdir -p "$work"
@@ -50,12 +50,26 @@ fi
 expect 1 scan_chain_short $python scripts/check_scan_shift.py --netlist "$netlist" --chains "$work/short.chains" \
     --work "$work/scan_chain_short"
 
+# chain list with a flop of another clock leaf in the middle of a leaf's run
+if [ -f "$chains" ]; then
+    awk -f tests/cases/scan_chain_leaf_split.awk "$chains" "$chains" > "$work/leaf_split.chains"
+fi
+expect 1 scan_chain_leaf_split $python scripts/check_floorplan.py --def "$tree_def" --chains "$work/leaf_split.chains" \
+    --settings flow/settings.tcl --lef-dir "${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lef" --leaf-order
+if ! grep -q "FAIL chain leaf order" "$work/scan_chain_leaf_split.log"; then
+    echo "test_checks: scan_chain_leaf_split did not fail on the leaf order"
+    failed=$((failed + 1))
+fi
+
 # RTL with a lost reset on an AXI response
 rm -rf "$work/reset_x_lost_reset" && mkdir -p "$work/reset_x_lost_reset"
 cp -r rtl design.json "$work/reset_x_lost_reset/"
 patch -s -d "$work/reset_x_lost_reset" -p1 < tests/cases/reset_x_lost_reset.patch
 expect 1 reset_x_lost_reset $python scripts/check_reset_x.py --rtl-root "$work/reset_x_lost_reset" \
     --work "$work/reset_x_lost_reset/sim"
+
+# final netlist with the epoch flop left uninitialized
+expect 1 gate_x_no_init $python scripts/check_gate_x.py --netlist "$netlist" --no-init --work "$work/gate_x_no_init"
 
 # placed database without a clock tree, which the timing checks cannot judge
 placed_def=${PLACED_DEF:-build/hfg/6_place.def}
