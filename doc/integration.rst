@@ -125,7 +125,48 @@ drivers should be no weaker and your loads no heavier.
      - 4 ns input and output delay of a 10 ns period
      - Scan ports and all other ports in ``shift``
 
-The east and AXI4-Lite budgets count from the mean arrival of the clock at the block's registers.
+The east and AXI4-Lite budgets, and in ``shift`` the budgets of all ports, count from the mean arrival of
+the clock at the block's registers rather than from its pin. Section `Constraints`_ describes how the
+hand-off constraints state this.
+
+Constraints
+===========
+
+``make views`` writes the hand-off constraints into ``build/hfg/views``, one file for each mode
+(``hfg_func.sdc`` and ``hfg_shift.sdc``). The block's own constraints in ``constraints/`` compute the clock
+arrival for the port budgets during the flow, with a procedure of the sign-off command's installation. The
+hand-off files are written from them on the final layout in plain SDC. They hold the clocks, the generated
+clock ``tx_fclk``, the uncertainty, derates, case analysis, drivers and loads, the port delays and every
+exception with its reason. The clocks are propagated, so you read the files with the hand-off netlist and
+SPEF. Times are in ps and loads in fF, as ``set_units`` states at the top of each file.
+
+Each budget that counts from the mean clock arrival names the clock pin of one register with
+``-reference_pin``. The flow picks the register whose arrival is nearest the mean insertion of its clock at
+both the slow and the fast corner, and a comment above the delays gives the mean and that pin's arrival at
+each corner. A fixed input or output delay would be right at one corner only, because the insertion at the
+fast corner is much shorter than at the slow one. If your timer does not take ``-reference_pin``, add the
+pin's arrival to these delays in one file for each corner.
+
+Read the kit's sequential libraries without the condition ``(ENA) + (!ENA * SE)`` on the falling clock arc
+of the clock gates, as the block was timed. With the condition, the timer passes no rising clock edge
+through a gate whose enable is held high. The registers behind the forwarding gate of ``tx_fclk`` then lose
+their checks, and in ``shift`` so do the registers behind every gate. The timing views are written from
+``timing_func.sdc``, which is ``hfg_func.sdc`` without ``set_driving_cell`` and is not handed off.
+
+``make sdc-readback`` reads each file back in a new timer session for each mode and each of the slow and
+fast corners, with the hand-off netlist, the hand-off SPEF and the kit's libraries. The step fails on any
+warning once the constraints are being read, such as an object that matches nothing, and on a line that the
+timer cannot read. It writes the worst setup and hold slack of each mode and corner into
+``build/hfg/views/sdc_readback.rpt``, beside the sign-off command's figures from
+``build/hfg/signoff/report.json``. A row is marked "not compared" where that report is missing or was made
+from another layout or other constraints. The step fails when a compared figure differs from sign-off's by
+more than 3 ps.
+
+On the layout of run 10, every row of the report came within 0.8 ps of sign-off. The sign-off command
+extracts its own parasitics with via resistance, which the hand-off SPEF does not include, and it picks the
+reference pin in the session of each corner, nearest the mean at that corner alone. Read back on the
+sign-off command's own SPEF, the hold rows of ``func``, whose worst paths start at an east input, came
+within 0.5 ps of sign-off.
 
 Device and host rules
 =====================
@@ -176,9 +217,38 @@ The Makefile builds the views from a clean checkout. None of them is committed.
    * - SPEF
      - Parasitics extracted from the final layout, one file per corner
    * - SDC
-     - One constraint file per mode, ``constraints/hfg_func.sdc`` and ``constraints/hfg_shift.sdc``
+     - One plain constraint file per mode, ``hfg_func.sdc`` and ``hfg_shift.sdc``, with the port budgets
+       resolved on the final layout (section `Constraints`_)
    * - pin order
      - Section `Pin order`_ of this document
+
+Gate-level simulation
+=====================
+
+In a four-state simulation of the testbench's workload test on the netlist, one flop leaves outputs
+unknown after reset. It holds the epoch bit of the snoop IDs and is named ``\u_snoop_if.epoch$_DFFE_PP_``
+in the synthesized, final and hand-off netlists. The flop has no reset, because it must keep its value
+through a core reset and flip as the reset ends, so that answers to snoops sent before the reset are told
+from those sent after it. In silicon its power-up value does not matter, because the epoch is only compared
+with the copies of it that earlier snoop IDs carry. In simulation the flop stays unknown, where the RTL's if
+statement settles it. ``snpreq_data`` is then unknown from reset on, and the TX lanes from the first snoop
+answer on.
+
+To avoid this, hold the flop's D input low from time 0 until ``core_rst_n`` first rises. The flop is clocked
+on every ``core_clk`` edge while the core reset is asserted, so it loads the value and leaves the reset with
+a known epoch. With ``dut`` as the block's instance in your testbench:
+
+.. code-block:: systemverilog
+
+   initial begin
+     force dut.\u_snoop_if.epoch$_DFFE_PP_ .D = 1'b0;
+     wait (dut.core_rst_n === 1'b1);
+     release dut.\u_snoop_if.epoch$_DFFE_PP_ .D;
+   end
+
+Note that the escaped name ends at the space before ``.D``. ``make check-gate-x`` runs the testbench's
+workload test on the final netlist in four states with this initialization. It samples every output in each
+core cycle once each reset has been asserted for 8 edges of its clock, and fails on any unknown value.
 
 Estimates
 =========
