@@ -7,3 +7,7 @@ CTS_ARGS := -max_skew 60 -max_slew 55 -no_tree_balance
 
 # options of the detailed router beyond OpenROAD's own
 DETAILED_ROUTE_ARGS :=
+
+# Hold repair at global routing mends only the ends that miss. By default the repair also pads ends
+# that meet hold narrowly, which took 2,030 buffers there and left the routed ECO almost nothing.
+GRT_HOLD_ARGS := -hold_missed_only
