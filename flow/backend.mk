@@ -36,7 +36,8 @@ $(BUILD)/grt.stamp: $(BUILD)/7_cts.def $(BACKEND_COMMON) flow/global_route.tcl F
 	$(stamp)
 $(BUILD)/8_grt.def: $(BUILD)/grt.stamp
 	@echo "flow: global routing"
-	$(call layout,flow/global_route.tcl,$(BUILD)/8_grt,DB_IN=$(BUILD)/7_cts.odb SDC=$(FUNC_SDC))
+	$(call layout,flow/global_route.tcl,$(BUILD)/8_grt,DB_IN=$(BUILD)/7_cts.odb SDC=$(FUNC_SDC) \
+		GRT_HOLD_ARGS="$(GRT_HOLD_ARGS)")
 
 # detailed routing and antenna repair
 $(BUILD)/route.stamp: $(BUILD)/8_grt.def $(BACKEND_COMMON) flow/route.tcl FORCE
@@ -48,9 +49,9 @@ $(BUILD)/9_route.def: $(BUILD)/route.stamp
 route: $(BUILD)/9_route.def
 
 # Sizing and hold buffers on the routed design, with the changed nets routed again. Hold is
-# repaired to a margin (ps) on the extracted wires in both modes, because the sign-off timer reads
-# up to about 1 ps less than the flow's.
-ECO_HOLD_MARGIN := 8
+# repaired to a margin (ps) on the extracted wires in both modes, because the sign-off timer, which
+# extracts the wires with via resistance, read up to 3 ps less than the flow's after an ECO to 8 ps.
+ECO_HOLD_MARGIN := 10
 $(BUILD)/eco.stamp: $(BUILD)/9_route.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl FORCE
 	$(stamp)
 $(BUILD)/10_eco.def: $(BUILD)/eco.stamp

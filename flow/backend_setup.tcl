@@ -21,9 +21,12 @@ proc read_sequential {path corner} {
     close $source
     regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
     file mkdir $::env(LIB_COPIES)
-    set copy [open $::env(LIB_COPIES)/[file tail $path] w]
+    # Write under a name of this session's own and rename it, since sessions side by side share the copies.
+    set copy_path $::env(LIB_COPIES)/[file tail $path]
+    set copy [open $copy_path.[pid] w]
     puts -nonewline $copy $text
     close $copy
+    file rename -force $copy_path.[pid] $copy_path
     read_liberty -corner $corner $::env(LIB_COPIES)/[file tail $path]
 }
 

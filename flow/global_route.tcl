@@ -17,7 +17,7 @@ repair_design
 repair_timing -setup -setup_margin 5
 set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin 0 -max_buffer_percent 40
+repair_timing -hold -hold_margin 0 -max_buffer_percent 40 {*}$::env(GRT_HOLD_ARGS)
 set_dont_use $hold_buffers
 repair_design
 detailed_placement
