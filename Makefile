@@ -24,6 +24,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/check_constraints.tcl flow/
 include tools/tools.mk
 include flow/backend.mk
 include flow/views_sdc.mk
+include flow/views_lib.mk
 include flow/floorplan_image.mk
 include scripts/checks.mk
 
@@ -144,6 +145,7 @@ signoff: gds views backend-images
 	status=0; \
 	signoff run signoff/hfg.toml --out $(BUILD)/signoff -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) sdc-readback || status=1; \
+	$(MAKE) liberty-readback || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

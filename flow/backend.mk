@@ -89,7 +89,7 @@ $(VIEWS)/hfg_%.lib: $(VIEWS)/hfg.spef $(VIEWS)/timing_func.sdc
 	@echo "flow: timing view at the $* corner"
 	$(call layout,flow/views.tcl,$@,DB_IN=$(BUILD)/11_final.odb SDC=$(VIEWS)/timing_func.sdc VIEW=timing \
 		CORNERS=$* SPEF=$(VIEWS)/hfg.spef)
-views: $(VIEWS)/hfg.spef $(VIEWS)/hfg_slow.lib $(VIEWS)/hfg_fast.lib views-sdc
+views: $(VIEWS)/hfg.spef $(VIEWS)/hfg_slow.lib $(VIEWS)/hfg_typical.lib $(VIEWS)/hfg_fast.lib views-sdc views-pins
 
 # pictures of the routed layout and of the clock tree
 $(BUILD)/10_eco.png $(BUILD)/10_eco_tree.png &: $(BUILD)/10_eco.def flow/layout_images.tcl

@@ -30,12 +30,13 @@ proc read_sequential {path corner} {
     read_liberty -corner $corner $::env(LIB_COPIES)/[file tail $path]
 }
 
-# Read SS for setup and FF for hold, or only the corners named in CORNERS. The SRAMs have one
-# typical view, which the SDC derates. The releases are named because FF has two of SIMPLE RVT.
+# Read SS for setup and FF for hold, or only the corners named in CORNERS, such as typical for the
+# typical timing view. The SRAMs have one typical view, which the SDC derates. The releases are named
+# because FF has two of SIMPLE RVT.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT SLVT RVT} {
         foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
             read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release.lib.gz

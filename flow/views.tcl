@@ -14,9 +14,24 @@ switch $::env(VIEW) {
         }
         set corner [lindex $corners 0]
         write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top $::env(OUT)
+
+        # Mark the view's SRAM figures as estimates below its first line, because the SRAMs have
+        # a typical timing view only.
+        set file [open $::env(OUT)]
+        set text [read $file]
+        close $file
+        set split [expr {[string first "\n" $text] + 1}]
+        set note "/* Timing view of $design_top at the $corner corner, written by flow/views.tcl from the final layout.\n"
+        append note "   Figures that involve the SRAMs ([join $sram_masters {, }]) rest on their typical-only\n"
+        append note "   timing views, derated by 10%, and are estimates. */\n"
+        set file [open $::env(OUT) w]
+        puts -nonewline $file [string range $text 0 $split-1]$note[string range $text $split end]
+        close $file
     }
     layout {
         write_abstract_lef -bloat_occupied_layers $::env(OUT).lef
+
+        # Extract once, because the kit has one set of extraction rules, which serves every corner.
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $::env(OUT).spef
         write_verilog $::env(OUT).v

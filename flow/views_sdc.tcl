@@ -84,7 +84,7 @@ foreach line $lines {
         continue
     }
 
-    # drop the helper, whose procedures are resolved here
+    # drop the sourced procedures file, whose procedures are resolved here
     if {[regexp {^source\s} $text]} {
         continue
     }
