@@ -4,8 +4,8 @@ Runs
 
 Every run that decided something has a row here and a short record beside this file. Slack is at
 the slow corner (SS) for setup and at the fast corner (FF) for hold, in ps, from the flow's own
-timer unless the row says sign-off. Area is standard-cell area without the macros. The pictures are
-in ``images/``.
+timer unless the row says sign-off. Area is standard-cell area without the macros. Cells are the
+instances after layout without fill and taps. The pictures are in ``images/``.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,46 @@ in ``images/``.
      - 0
      - 9,454
      - 59,762
+   * - 11
+     - ``2c59e05``
+     - GDS; sign-off slack and electrical; project checks
+     - +35.5 (sign-off +38.6)
+     - 0
+     - +8.0 (sign-off +7.6)
+     - 0
+     - 0
+     - not run
+     - 54,396
+   * - 12
+     - ``2c59e05`` with hold repair at global routing changed by hand
+     - GDS; sign-off slack and electrical
+     - +37.0 (sign-off +38.8)
+     - 0
+     - +8.0 (sign-off +5.1)
+     - 0
+     - 0
+     - not run
+     - 52,455
+   * - 13
+     - ``e53dcc3``
+     - whole ``make signoff`` in the project's build folder, SIGNOFF PASS
+     - sign-off +38.9
+     - 0
+     - sign-off +6.8
+     - 0
+     - 0
+     - 9,039
+     - 52,705
+   * - 15
+     - ``e53dcc3`` with a core of 163.242 x 228.69 um and the routing stage's hold limit changed by hand
+     - GDS, no sign-off
+     - +14.7
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - not recorded
+     - not recorded
 
 Records:
 
@@ -134,6 +174,9 @@ Records:
   utilization, and rule G1 per set.
 - ``run08_10_whole_signoff.rst``: the three whole runs from a clean clone, the record file renewed, and
   the first SIGNOFF PASS.
+- ``run11_15_hold_closure.rst``: hold closed at its causes (scan order by clock leaf, SRAM clocks from
+  their slacks, port hold delays, hold repair at global routing and in the ECO), with the hold buffers
+  by class before and after, and the smaller outline tried in run 15.
 
 Tracker depth
 -------------

@@ -10,17 +10,17 @@ hfg,bench_one_bank_per_cycle,0.556
 hfg,bench_rx_to_snoop_cycles,8.97
 hfg,bench_snoop_per_cycle,1
 hfg,bench_tx_lines_per_cycle,0.5
-hfg,cell_area_um2,9454.08
+hfg,cell_area_um2,9039.4
 hfg,core_area_um2,38058.4
 hfg,die_area_um2,39786.5
 hfg,excepted_endpoints,1100
 hfg,exceptions,15
-hfg,hold_slack_ns,0.000909
+hfg,hold_slack_ns,0.006798
 hfg,max_delays_ns,0.941
 hfg,multicycles,-1
 hfg,period_ns,0.941
-hfg,power_mw,47.3222
-hfg,setup_slack_ns,0.035426
+hfg,power_mw,47.3025
+hfg,setup_slack_ns,0.038926
 hfg,synth_cells,44297
 hfg,timed_endpoints,59286
-hfg,wire_length_um,599772
+hfg,wire_length_um,597677
