@@ -64,7 +64,10 @@ fi
 # RTL with a lost reset on an AXI response
 rm -rf "$work/reset_x_lost_reset" && mkdir -p "$work/reset_x_lost_reset"
 cp -r rtl design.json "$work/reset_x_lost_reset/"
-patch -s -d "$work/reset_x_lost_reset" -p1 < tests/cases/reset_x_lost_reset.patch
+if ! patch -s -d "$work/reset_x_lost_reset" -p1 < tests/cases/reset_x_lost_reset.patch; then
+    echo "test_checks: the lost-reset patch no longer applies to the RTL"
+    failed=$((failed + 1))
+fi
 expect 1 reset_x_lost_reset $python scripts/check_reset_x.py --rtl-root "$work/reset_x_lost_reset" \
     --work "$work/reset_x_lost_reset/sim"
 
