@@ -1010,9 +1010,9 @@ test, and its commit names that reason.
 The hold closure after the freeze (run 13) kept the RTL and the outline and changed the layout. Its
 hold buffers fell from 10,604 to 3,506, the cells after layout to 52,705 and the standard-cell area to
 9,039 um2, so the core is 51.95% used. A core derived from that area at 53% and 1.4, 163.242 x
-228.69 um, was tried in run 15. Its global routing left hold at -13.9 ps on the east line paths, and
-with the routing stage's limit lowered it routed with 14.7 ps of setup in the flow's timer but had no
-sign-off run, so release 1.0 keeps the frozen outline.
+228.69 um, was tried in run 15. Its global routing left hold at -13.9 ps on the east line paths. With
+the routing stage's limit lowered it routed, with 15.3 ps of setup and 8.1 ps of hold in sign-off, but
+its other sign-off groups were not run, so release 1.0 keeps the frozen outline.
 
 Bus wires over the macros
 -------------------------

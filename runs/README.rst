@@ -152,16 +152,26 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 9,039
      - 52,705
+   * - 14
+     - ``7f2296f``, tag ``v1.0``
+     - whole ``make signoff`` and ``make views`` from a clean clone, SIGNOFF PASS, release run
+     - sign-off +38.9
+     - 0
+     - sign-off +6.8
+     - 0
+     - 0
+     - 9,039
+     - 52,705
    * - 15
      - ``e53dcc3`` with a core of 163.242 x 228.69 um and the routing stage's hold limit changed by hand
-     - GDS, no sign-off
-     - +14.7
+     - GDS; sign-off slack, electrical and ir
+     - +14.7 (sign-off +15.3)
      - 0
-     - +10.0
+     - +10.0 (sign-off +8.1)
      - 0
      - not run
-     - not recorded
-     - not recorded
+     - 9,001 (``check_outline``)
+     - 52,240
 
 Records:
 
@@ -177,6 +187,7 @@ Records:
 - ``run11_15_hold_closure.rst``: hold closed at its causes (scan order by clock leaf, SRAM clocks from
   their slacks, port hold delays, hold repair at global routing and in the ECO), with the hold buffers
   by class before and after, and the smaller outline tried in run 15.
+- ``run14_release.rst``: the release run of tag ``v1.0``.
 
 Tracker depth
 -------------

@@ -247,8 +247,10 @@ placed the SRAMs without complaint.
       eco: after, worst setup slack 14.7 ps, hold 10.0 ps
 
   Utilization came to 52.85% and the hold buffers to 2,933, but setup fell from 37.0 to 14.7 ps in
-  the flow's timer. Its layout had no sign-off run and no project checks, so the release keeps the
-  frozen outline of run 13, which passed both.
+  the flow's timer. The sign-off command's slack, electrical and ir groups passed on it, with
+  setup +15.3 ps, hold +8.1 ps and a drop of 1.32% (VDD) and 1.28% (VSS); its other groups and the
+  project's checks were not run. The release keeps the frozen outline of run 13, which passed all of
+  them, and the smaller outline stays open with these figures.
 
 What failed or went unchecked
 -----------------------------

@@ -10,10 +10,11 @@ instances after layout, fill and taps left out.
 
 <img src="runs/images/run13_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges and clock root (run 13)">
 
-**Status: SIGNOFF PASS in run 13, release 1.0.** The figures below come from the layout of commit
-`e53dcc3` (run 13, a whole `make signoff`). The release run, run 14, builds the commit tagged `v1.0`
-from a clean checkout, and `runs/README.rst` gives its result. The sign-off command measures the rows
-marked "sign-off"; the project's scripts in `scripts/` measure the rest on the same final layout.
+**Status: SIGNOFF PASS, release 1.0.** The figures below come from the layout of commit `e53dcc3`
+(run 13, a whole `make signoff`). Run 14, the release run of tag `v1.0` (commit `7f2296f`), rebuilt
+it from a clean checkout byte for byte and gave SIGNOFF PASS with the same figures; both readbacks
+and every project check passed. The sign-off command measures the rows marked "sign-off"; the
+project's scripts in `scripts/` measure the rest on the same final layout.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
@@ -42,8 +43,8 @@ marked "sign-off"; the project's scripts in `scripts/` measure the rest on the s
 | Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed | 13, `e53dcc3` (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. `runs/README.rst` has every run, and `runs/run11_15_hold_closure.rst` the record behind
-these figures.
+estimates. `runs/README.rst` has every run, and `runs/run11_15_hold_closure.rst` and
+`runs/run14_release.rst` the records behind these figures.
 
 ## Release 1.0
 
@@ -81,8 +82,9 @@ What stays open, with its cause:
 - Utilization is 51.95%, under the 52% at which a smaller outline was to be derived. A core of
   163.242 x 228.69 um (53%, 1.4) was tried in run 15. Its global routing left hold at -13.9 ps on the
   east line paths into the snoop interface, past the routing stage's limit of -5 ps. With that limit
-  lowered by hand it routed at 52.85% and the ECO closed hold, but setup fell to 14.7 ps in the
-  flow's timer, and that layout had no sign-off run. The release keeps the frozen outline.
+  lowered by hand it routed at 52.85% and the ECO closed hold, with setup +15.3 ps and hold +8.1 ps in
+  the sign-off command's slack group, but its other sign-off groups and the project's checks were not
+  run. The release keeps the frozen outline.
 - The register-to-register hold buffers (1,862) were counted but not reduced at their cause, the skew
   between neighbouring leaves against short paths.
 - The known weaknesses below.
