@@ -19,7 +19,8 @@ FUNC_SDC := constraints/hfg_func.sdc
 SLOW_LIBS := $(sort $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 SRAM_LIBS := $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_64x28,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/check_constraints.tcl flow/check_supply.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sequential_library.tcl flow/check_constraints.tcl \
+	flow/check_supply.tcl $(FUNC_SDC)
 
 include tools/tools.mk
 include flow/backend.mk

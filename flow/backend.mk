@@ -3,7 +3,8 @@
 include tools/backend_tools.mk
 
 SHIFT_SDC ?= constraints/hfg_shift.sdc
-BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl flow/check_supply.tcl $(FUNC_SDC) tools/backend_tools.mk
+BACKEND_COMMON := flow/settings.tcl flow/backend_setup.tcl flow/sequential_library.tcl flow/check_supply.tcl $(FUNC_SDC) \
+	tools/backend_tools.mk
 VIEWS := $(BUILD)/views
 
 .PHONY: cts route eco finish views gds backend-images

@@ -15,19 +15,9 @@ foreach macro $sram_masters {
 
 # Read a copy of each sequential library without the condition on the clock gate's falling
 # arc, as the placement stages do, so that registers behind a gate held open stay timed.
+source [file dirname [info script]]/sequential_library.tcl
 proc read_sequential {path corner} {
-    set source [open $path]
-    set text [read $source]
-    close $source
-    regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-    file mkdir $::env(LIB_COPIES)
-    # Write under a name of this session's own and rename it, since sessions side by side share the copies.
-    set copy_path $::env(LIB_COPIES)/[file tail $path]
-    set copy [open $copy_path.[pid] w]
-    puts -nonewline $copy $text
-    close $copy
-    file rename -force $copy_path.[pid] $copy_path
-    read_liberty -corner $corner $::env(LIB_COPIES)/[file tail $path]
+    read_liberty -corner $corner [lindex [copy_sequential_library $path $::env(LIB_COPIES)] 0]
 }
 
 # Read SS for setup and FF for hold, or only the corners named in CORNERS, such as typical for the

@@ -6,20 +6,12 @@ puts "readback: $::env(SDC) at the $corner corner"
 # The timer passes no rising edge through a clock gate whose enable is held high, because of the
 # condition on the gate's falling arc. Read each sequential library from a copy without it, as the
 # layout was timed, so that registers behind such a gate keep their checks.
+source [file dirname [info script]]/sequential_library.tcl
 proc read_sequential {path} {
-    set source [open $path]
-    set text [read $source]
-    close $source
-    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    lassign [copy_sequential_library $path $::env(LIB_COPIES)] copy_path count
     if {$count == 0} {
         error "no clock gate condition found in $path"
     }
-    file mkdir $::env(LIB_COPIES)
-    set copy_path $::env(LIB_COPIES)/[file tail $path]
-    set copy [open $copy_path.[pid] w]
-    puts -nonewline $copy $text
-    close $copy
-    file rename -force $copy_path.[pid] $copy_path
     read_liberty $copy_path
 }
 

@@ -16,19 +16,9 @@ foreach macro $sram_masters {
 # A clock gate held open passes no rising edge in the timer, because the condition of its
 # falling-only arc disables the default one. Read a copy of each sequential library without
 # that condition, so that the registers behind such a gate are timed.
+source [file dirname [info script]]/sequential_library.tcl
 proc read_sequential {path} {
-    set source [open $path]
-    set text [read $source]
-    close $source
-    regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-    file mkdir $::env(LIB_COPIES)
-    # Write under a name of this session's own and rename it, since sessions side by side share the copies.
-    set copy_path $::env(LIB_COPIES)/[file tail $path]
-    set copy [open $copy_path.[pid] w]
-    puts -nonewline $copy $text
-    close $copy
-    file rename -force $copy_path.[pid] $copy_path
-    read_liberty $::env(LIB_COPIES)/[file tail $path]
+    read_liberty [lindex [copy_sequential_library $path $::env(LIB_COPIES)] 0]
 }
 
 # read the slow corner: LVT and SLVT for the logic, RVT for the cells that the RTL places

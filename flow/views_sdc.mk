@@ -41,7 +41,7 @@ views-sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/hfg_$(mode).sdc) $(VIEWS)/timin
 # parasitics, and fail on any warning once the constraints are being read. READBACK_SDC reads
 # another file in place of the mode's, such as an edited copy, best with a READBACK folder of its own.
 $(READBACK)/%.result: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/hfg_$(mode).sdc) \
-		flow/sdc_readback.tcl flow/sdc_readback.py
+		flow/sdc_readback.tcl flow/sequential_library.tcl flow/sdc_readback.py
 	@mkdir -p $(@D)
 	@echo "flow: readback of the $(call run_mode,$*) constraints at the $(call run_corner,$*) corner"
 	@MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) TOP=hfg NETLIST=$(VIEWS)/hfg.v SPEF=$(VIEWS)/hfg.spef \

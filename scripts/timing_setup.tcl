@@ -17,18 +17,9 @@ foreach macro $sram_masters {
 # The timer passes no rising edge through a clock gate whose enable is held high, because the
 # condition of its falling-only arc disables the default arc. Read the sequential libraries from
 # copies without that condition, so that the forwarded TX clock's gate is timed.
+source [file join [file dirname [info script]] .. flow sequential_library.tcl]
 proc read_sequential {path} {
-    set source [open $path]
-    set text [read $source]
-    close $source
-    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    file mkdir $::env(CHECK_LIB_COPIES)
-    set copy_path $::env(CHECK_LIB_COPIES)/[file tail $path]
-    # Write under a name of this session's own and rename it, since sessions side by side share the copies.
-    set copy [open $copy_path.[pid] w]
-    puts -nonewline $copy $text
-    close $copy
-    file rename -force $copy_path.[pid] $copy_path
+    lassign [copy_sequential_library $path $::env(CHECK_LIB_COPIES)] copy_path count
     read_liberty $copy_path
     return $count
 }
