@@ -54,18 +54,18 @@ and the documents; the Liberty corner list change in `b0bf791` was rebuilt and g
 byte for byte. Run 14 is a whole `make signoff` and `make views` from a clean checkout of the tagged
 commit with an empty build folder and an empty home folder.
 
-| Hand-off item | Make target | File in `build/hfg/` |
+| Hand-off item | Make target | File |
 | --- | --- | --- |
-| GDS | `make gds` | `hfg.gds` |
-| LEF abstract | `make views` | `views/hfg.lef` |
-| Liberty, SS / TT / FF | `make views` | `views/hfg_slow.lib`, `views/hfg_typical.lib`, `views/hfg_fast.lib` |
-| Netlist with scan chains | `make views` | `views/hfg.v` |
-| SPEF | `make views` | `views/hfg.spef` |
-| SDC per mode, plain | `make views` | `views/hfg_func.sdc`, `views/hfg_shift.sdc` |
-| Pin order | `make views` | `views/hfg_pins.csv` |
-| Readback of the SDC against sign-off | `make sdc-readback` | `views/sdc_readback.rpt` |
-| Readback of the Liberty views | `make liberty-readback` | `views/liberty_readback.rpt` |
-| Instance count by origin | `make report-instances` | `../checks/instances.rpt` |
+| GDS | `make gds` | `build/hfg/hfg.gds` |
+| LEF abstract | `make views` | `build/hfg/views/hfg.lef` |
+| Liberty, SS / TT / FF | `make views` | `build/hfg/views/hfg_slow.lib`, `hfg_typical.lib`, `hfg_fast.lib` |
+| Netlist with scan chains | `make views` | `build/hfg/views/hfg.v` |
+| SPEF | `make views` | `build/hfg/views/hfg.spef` |
+| SDC per mode, plain | `make views` | `build/hfg/views/hfg_func.sdc`, `hfg_shift.sdc` |
+| Pin order | `make views` | `build/hfg/views/hfg_pins.csv` |
+| Readback of the SDC against sign-off | `make sdc-readback` | `build/hfg/views/sdc_readback.rpt` |
+| Readback of the Liberty views | `make liberty-readback` | `build/hfg/views/liberty_readback.rpt` |
+| Instance count by origin | `make report-instances` | `build/checks/instances.rpt` |
 
 `doc/integration.rst` tells a chip team how to use them. SRAM-based figures in the views and reports
 are estimates, and each Liberty view says so in its header.
