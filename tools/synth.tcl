@@ -40,7 +40,10 @@ set_dont_touch $clock_gates
 
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
-write_netlist $out/hfg.v
+# Write the netlist flat, so that the kept clock gates' cells take names joined by the flatten
+# separator (u_tx_out.u_forward_gate.u_cell) like every other cell, and not the layout tool's
+# hierarchy divider, which a timer reading the hand-off SPEF takes for a level of hierarchy.
+write_netlist -flat $out/hfg.v
 report_cell_usage > $out/cells.rpt
 report_results > $out/results.rpt
 report_checks -path_count 20 > $out/paths.rpt
