@@ -879,13 +879,14 @@ with an error on any miss. The floorplan is judged at global route with the cong
 Main sizes
 ----------
 
-The outline was fixed at RTL freeze from the area of a final layout, at 53% utilization and 1.4 times taller
-than wide. Utilization counts the standard cells, tap cells and macros of the final layout over the core,
-and leaves out fill. The area came from run 06 in ``runs/``, whose core was sized from the synthesized
-netlist with 8% for repair and came out at 55.0%. Scan, the clock trees and repair grow the synthesized cell
-area by about 30%, so an outline sized from the synthesized netlist alone misses the target. The floorplan
-script takes the outline from the flow settings and prints the share that the scan netlist and the macros
-use of it.
+The outline is derived from the cells of a final layout, at 53% utilization and 1.4 times taller than wide.
+Utilization counts the standard cells, tap cells and macros of the final layout over the core, and leaves out
+fill. Release 1.0 took its outline at RTL freeze from run 06, whose core had been sized from the synthesized
+netlist with 8% for repair (core 164.862 x 230.85 um). The hold closure of runs 11 to 13 then removed about
+7,000 cells, and release 1.0's final layout (run 13) used only 51.95% of that core. Release 1.1 derives the
+outline again from run 13's cells. The outline check prints the outline that a final layout's cells would
+give by this derivation, and fails outside 52.5% to 53.5%. Scan, the clock trees and repair grow the
+synthesized cell area by about 30%, so an outline sized from the synthesized netlist alone misses the target.
 
 .. list-table::
    :header-rows: 1
@@ -897,21 +898,21 @@ use of it.
    * - macro area
      - 4 x 16.72 x 84.00 + 3 x 33.25 x 46.80 + 3 x 14.63 x 6.00
      - 10,550 um2
-   * - final cell area, run 06
-     - standard cells 9,430 and tap cells 179
-     - 9,609 um2
+   * - final cell area, run 13
+     - standard cells 9,039 and tap cells 181
+     - 9,220 um2
    * - core area
-     - (9,609 + 10,550) / 0.53
-     - 38,036 um2
+     - (9,220 + 10,550) / 0.53
+     - 37,302 um2
    * - core width
      - (core area / 1.4) ^ 0.5, rounded up to whole sites of 0.054 um
-     - 164.862 um
+     - 163.242 um
    * - core height
      - 1.4 x core width, rounded up to whole rows of 0.27 um
-     - 230.85 um (855 rows)
+     - 228.69 um (847 rows)
    * - die
      - the core and a margin of 2.16 um on each side
-     - 169.182 x 235.17 um
+     - 167.562 x 233.01 um (39,044 um2)
 
 The margin moves the outline's ratio by less than 1%. The macros fix the rest of the geometry.
 

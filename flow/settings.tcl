@@ -8,9 +8,10 @@ set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4
 # floorplan
 set core_utilization 0.53
 set core_aspect 1.4
-# Outline fixed at RTL freeze from the final layout's area, as the specification's floorplan section derives it
-set core_width 164.862
-set core_height 230.85
+# Outline derived for release 1.1 from the cells of release 1.0's final layout (run 13), as the
+# specification's section Main sizes derives it: 53% utilization, 1.4 times taller than wide
+set core_width 163.242
+set core_height 228.69
 set core_margin 2.16
 set macro_halo 2.0
 set pin_channel_min 14.04

@@ -40,6 +40,7 @@ expect 2 missing_def $python scripts/check_outline.py --def "$work/no_such.def"
 
 # outline, SLVT share and clock gating on small netlists of their own
 expect 1 outline_square $python scripts/check_outline.py --def tests/cases/outline_square.def
+expect 1 outline_low_utilization $python scripts/check_outline.py --def tests/cases/outline_low_utilization.def
 expect 1 slvt_heavy $python scripts/check_slvt.py --netlist tests/cases/slvt_heavy.v
 expect 1 ungated_flops $python scripts/check_clock_gating.py --netlist tests/cases/ungated_flops.v
 
