@@ -52,12 +52,22 @@ route: $(BUILD)/9_route.def
 # Sizing and hold buffers on the routed design, with the changed nets routed again. Hold is
 # repaired to a margin (ps) on the extracted wires in both modes, because the sign-off timer, which
 # extracts the wires with via resistance, read up to 3 ps less than the flow's after an ECO to 8 ps.
+# The TX launch delay is chosen among these cells by the TX window's margins at both corners.
 ECO_HOLD_MARGIN := 10
-$(BUILD)/eco.stamp: $(BUILD)/9_route.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/clock_report.tcl FORCE
+TX_LAUNCH_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+	HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+$(BUILD)/eco.stamp: $(BUILD)/9_route.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/tx_centre.tcl \
+		flow/clock_report.tcl FORCE
 	$(stamp)
 $(BUILD)/10_eco.def: $(BUILD)/eco.stamp
+	@echo "flow: TX launch delay candidates at each corner"
+	$(call layout,flow/tx_centre.tcl,$(BUILD)/10_tx_slow.txt,DB_IN=$(BUILD)/9_route.odb SPEF=$(BUILD)/9_route.spef \
+		SDC=$(FUNC_SDC) CORNERS=slow TX_LAUNCH_CELLS="$(TX_LAUNCH_CELLS)")
+	$(call layout,flow/tx_centre.tcl,$(BUILD)/10_tx_fast.txt,DB_IN=$(BUILD)/9_route.odb SPEF=$(BUILD)/9_route.spef \
+		SDC=$(FUNC_SDC) CORNERS=fast TX_LAUNCH_CELLS="$(TX_LAUNCH_CELLS)")
 	@echo "flow: timing ECO"
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco_func,DB_IN=$(BUILD)/9_route.odb SDC=$(FUNC_SDC) \
+		TX_CENTRE="$(BUILD)/10_tx_slow.txt $(BUILD)/10_tx_fast.txt" \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)")
 	@echo "flow: hold ECO in shift mode"
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco,DB_IN=$(BUILD)/10_eco_func.odb SDC=$(SHIFT_SDC) CORNERS=fast \

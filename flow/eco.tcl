@@ -33,11 +33,55 @@ proc is_changed {inst} {
 }
 global_route -start_incremental
 
+# Swap the TX launch delay for the cell that leaves the widest margin on both sides of the TX
+# window at both corners, as timed in sessions of one corner each on the routed wires. The
+# forwarded clock moves against the lane data from layout to layout, and with the clock-tree
+# stage's fixed BUFx2 the 1.1 outline kept only 12.5 ps on the setup side.
+if {[info exists ::env(TX_CENTRE)]} {
+    set margins [dict create]
+    foreach path $::env(TX_CENTRE) {
+        set file [open $path]
+        foreach line [split [string trim [read $file]] \n] {
+            if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+                error "eco: cannot read '$line' in $path"
+            }
+            lassign $line corner side master slack
+            dict set margins $master $corner/$side $slack
+        }
+        close $file
+    }
+    set best {}
+    dict for {master slacks} $margins {
+        if {[dict size $slacks] != 2 * [llength $::env(TX_CENTRE)]} {
+            error "eco: $master is not timed on both sides at every corner"
+        }
+        set margin [tcl::mathfunc::min {*}[dict values $slacks]]
+        puts [format "eco: TX launch delay %s, worst TX margin %.1f ps (%s)" $master $margin $slacks]
+        if {$best eq "" || $margin > [lindex $best 1]} {
+            set best [list $master $margin]
+        }
+    }
+    set launch_delay [get_cells tx_launch_delay*]
+    set inst [$block findInst [get_full_name $launch_delay]]
+    if {[[$inst getMaster] getName] ne [lindex $best 0]} {
+        unset_dont_touch $launch_delay
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        set_dont_touch $launch_delay
+    }
+    puts "eco: TX launch delay [get_full_name $launch_delay] is [lindex $best 0]"
+}
+
+# Keep the hold cells as they are, because sizing for setup or slew would swap them for plain
+# buffers and give their hold delay away.
+set hold_cells [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_L"]
+set_dont_touch $hold_cells
+
 # size cells on the setup paths that still fail, without new buffers
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_pin_swap -skip_gate_cloning
 
 # mend what is left over the slew and load limits on the routed wires
 repair_design
+unset_dont_touch $hold_cells
 
 # Put a hold buffer in front of each endpoint that misses hold by the margin (ps) or more, three
 # rounds at most.
