@@ -91,16 +91,26 @@ $(BUILD)/hfg.gds: $(BUILD)/11_final.def flow/gds.py
 	@grep '^gds:' $(BUILD)/gds.log
 gds: $(BUILD)/hfg.gds
 
-# Hand-off views: abstract, parasitics and netlist in one session, then the Liberty view of each
-# corner in a session of its own, from the constraints without set_driving_cell.
-$(VIEWS)/hfg.spef: $(BUILD)/11_final.def $(BACKEND_COMMON) flow/views.tcl
-	@echo "flow: abstract, parasitics and netlist"
+# Hand-off views: abstract and netlist in one session, the parasitics from the final DEF, then the
+# Liberty view of each corner in a session of its own, from the constraints without set_driving_cell.
+$(VIEWS)/hfg.lef $(VIEWS)/hfg.v &: $(BUILD)/11_final.def $(BACKEND_COMMON) flow/views.tcl
+	@echo "flow: abstract and netlist"
 	$(call layout,flow/views.tcl,$(VIEWS)/hfg,DB_IN=$(BUILD)/11_final.odb SDC=$(FUNC_SDC) VIEW=layout)
+
+# The parasitics come from the open extractor, because the router's own leaves out via resistance.
+$(VIEWS)/hfg.spef: $(BUILD)/11_final.def $(PLATFORM_DIR)/setRC.tcl flow/settings.tcl flow/views_spef.tcl
+	@echo "flow: parasitics"
+	@mkdir -p $(@D)
+	@DEF=$(BUILD)/11_final.def OUT=$@ openroad -no_splash -threads $(THREADS) -exit flow/views_spef.tcl > $@.log 2>&1 \
+		|| { tail -20 $@.log; exit 1; }
+	@grep '^views spef:' $@.log
+
 $(VIEWS)/hfg_%.lib: $(VIEWS)/hfg.spef $(VIEWS)/timing_func.sdc
 	@echo "flow: timing view at the $* corner"
 	$(call layout,flow/views.tcl,$@,DB_IN=$(BUILD)/11_final.odb SDC=$(VIEWS)/timing_func.sdc VIEW=timing \
 		CORNERS=$* SPEF=$(VIEWS)/hfg.spef)
-views: $(VIEWS)/hfg.spef $(VIEWS)/hfg_slow.lib $(VIEWS)/hfg_typical.lib $(VIEWS)/hfg_fast.lib views-sdc views-pins
+views: $(VIEWS)/hfg.lef $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_slow.lib $(VIEWS)/hfg_typical.lib $(VIEWS)/hfg_fast.lib \
+	views-sdc views-pins
 
 # pictures of the routed layout and of the clock tree
 $(BUILD)/10_eco.png $(BUILD)/10_eco_tree.png &: $(BUILD)/10_eco.def flow/layout_images.tcl

@@ -30,6 +30,11 @@ if {[catch {
     link_design $::env(TOP)
     read_spef $::env(SPEF)
 
+    # list the drivers that the parasitics leave out
+    puts "readback: [llength [get_nets *]] nets in the netlist"
+    puts "readback: parasitic annotation"
+    report_parasitic_annotation -report_unannotated
+
     # Everything after this line belongs to the constraints, so a warning there fails the readback.
     puts "readback: reading the constraints"
     read_sdc $::env(SDC)

@@ -30,10 +30,6 @@ switch $::env(VIEW) {
     }
     layout {
         write_abstract_lef -bloat_occupied_layers $::env(OUT).lef
-
-        # Extract once, because the kit has one set of extraction rules, which serves every corner.
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $::env(OUT).spef
         write_verilog $::env(OUT).v
     }
     default {

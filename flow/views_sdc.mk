@@ -6,10 +6,9 @@ READBACK := $(BUILD)/readback
 READBACK_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 SIGNOFF_REPORT ?= $(BUILD)/signoff/report.json
-# The hand-off SPEF is the flow's extraction, which leaves out via resistance. The routed ECO repairs
-# hold to 10 ps on it, and the sign-off extraction reads those paths up to 3.2 ps lower (run 13). Read
-# back on the sign-off command's own SPEF, the same constraints gave its figures to 0.1 ps.
-READBACK_LIMIT_PS := 4
+# The hand-off SPEF is extracted with via resistance, as sign-off extracts, so the readback must
+# give the sign-off figures to within a picosecond.
+READBACK_LIMIT_PS := 1
 
 .PHONY: views-sdc sdc-readback
 
@@ -38,13 +37,14 @@ $(VIEWS)/timing_func.sdc: $(VIEWS)/hfg_func.sdc
 views-sdc: $(foreach mode,$(VIEW_MODES),$(VIEWS)/hfg_$(mode).sdc) $(VIEWS)/timing_func.sdc
 
 # Read each mode back at each corner in a timer session of its own, on the hand-off netlist and
-# parasitics, and fail on any warning once the constraints are being read. READBACK_SDC reads
-# another file in place of the mode's, such as an edited copy, best with a READBACK folder of its own.
+# parasitics, and fail on any driver without parasitics and on any warning once the constraints are
+# being read. READBACK_SDC and READBACK_SPEF read other files in place of the mode's constraints or
+# the parasitics, such as edited copies, best with a READBACK folder of their own.
 $(READBACK)/%.result: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/hfg_$(mode).sdc) \
 		flow/sdc_readback.tcl flow/sequential_library.tcl flow/sdc_readback.py
 	@mkdir -p $(@D)
 	@echo "flow: readback of the $(call run_mode,$*) constraints at the $(call run_corner,$*) corner"
-	@MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) TOP=hfg NETLIST=$(VIEWS)/hfg.v SPEF=$(VIEWS)/hfg.spef \
+	@MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) TOP=hfg NETLIST=$(VIEWS)/hfg.v SPEF=$(or $(READBACK_SPEF),$(VIEWS)/hfg.spef) \
 		SDC=$(or $(READBACK_SDC),$(VIEWS)/hfg_$(call run_mode,$*).sdc) RESULT=$@ LIB_COPIES=$(abspath $(READBACK))/lib_$* \
 		LIBS="$(if $(filter slow,$(call run_corner,$*)),$(SLOW_LIBS),$(FAST_LIBS)) $(SRAM_LIBS)" \
 		sta -no_splash -threads 1 -exit flow/sdc_readback.tcl > $(READBACK)/$*.log 2>&1 \

@@ -90,5 +90,20 @@ workload_saif=build/checks/idle_power/netlist_workload/workload.saif
 expect 1 idle_as_workload $python scripts/check_idle_power.py --netlist "$netlist" --def "$tree_def" \
     --idle-saif "$workload_saif" --workload-saif "$workload_saif" --work "$work/idle_as_workload"
 
+# hand-off parasitics with one net renamed, read back at one corner
+handoff_spef=${HANDOFF_SPEF:-build/hfg/views/hfg.spef}
+rm -rf "$work/net_renamed.spef" "$work/readback_net_renamed"
+if [ -f "$handoff_spef" ]; then
+    sed -f tests/cases/spef_net_renamed.sed "$handoff_spef" > "$work/net_renamed.spef"
+    make --no-print-directory -s THREADS="${THREADS:-8}" READBACK="$work/readback_net_renamed" \
+        READBACK_SPEF="$work/net_renamed.spef" "$work/readback_net_renamed/func_fast.result" \
+        > "$work/readback_net_renamed_make.log" 2>&1
+fi
+expect 1 readback_net_renamed $python flow/sdc_readback.py check "$work/readback_net_renamed/func_fast.log"
+if ! grep -q "drivers have no parasitics" "$work/readback_net_renamed.log"; then
+    echo "test_checks: readback_net_renamed did not fail on the annotation"
+    failed=$((failed + 1))
+fi
+
 echo "test_checks: $passed failed as expected, $failed did not"
 test "$failed" -eq 0
