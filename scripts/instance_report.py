@@ -39,6 +39,15 @@ def is_repeater(master):
     return re.match(r"^(BUF|HB|INV)", master) is not None
 
 
+def is_register(master):
+    return re.match(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)", master) is not None
+
+
+def port_edge(final, net):
+    ports = [port for port in final.ports if final.find(port) == net or net.startswith(port + "[")]
+    return edge_of(ports[0]) if ports else "unknown"
+
+
 def main():
     parser = argparse.ArgumentParser(description="count the instances of a final netlist of hfg by origin")
     parser.add_argument("--netlist", required=True, help="final netlist")
@@ -118,18 +127,28 @@ def main():
         elif any(SRAM.match(final.instances[load][0]) for load, _ in sinks):
             label = "SRAM inputs"
         elif source is None:
-            ports = [port for port in final.ports if final.find(port) == source_net or source_net.startswith(port + "[")]
-            label = f"{edge_of(ports[0]) if ports else 'unknown'} input ports"
-        else:
+            label = f"{port_edge(final, source_net)} input ports"
+        elif is_register(final.instances[source[0]][0]):
             label = "register to register"
+        else:
+            # A gate ahead of the chain: look one level back for an input port behind repeaters.
+            edges = []
+            for net in connectivity.input_nets(source[0]):
+                behind = connectivity.driver.get(net)
+                while behind and is_repeater(final.instances[behind[0]][0]):
+                    net = connectivity.net_of(behind[0], "A")
+                    behind = connectivity.driver.get(net)
+                if behind is None:
+                    edges.append(port_edge(final, net))
+            label = f"{edges[0]} input ports through a gate" if edges else "logic to register"
         classes[label] = classes.get(label, 0) + len(chain)
         endpoints[label] = endpoints.get(label, 0) + len(sinks)
     lines.append("")
     lines.append("Hold buffers by the pins that their chains end at")
-    lines.append(f"  {'class':28s} {'buffers':>8s} {'end pins':>9s}")
+    lines.append(f"  {'class':34s} {'buffers':>8s} {'end pins':>9s}")
     for label in sorted(classes, key=lambda item: -classes[item]):
-        lines.append(f"  {label:28s} {classes[label]:8d} {endpoints[label]:9d}")
-    lines.append(f"  {'total':28s} {sum(classes.values()):8d}")
+        lines.append(f"  {label:34s} {classes[label]:8d} {endpoints[label]:9d}")
+    lines.append(f"  {'total':34s} {sum(classes.values()):8d}")
     if sum(classes.values()) != len(holds):
         raise CheckError(f"{len(holds) - sum(classes.values())} hold buffers are on no chain from a driver")
 

@@ -262,6 +262,12 @@ class Connectivity:
             return None
         return self.netlist.find(bits[0])
 
+    def input_nets(self, instance):
+        master_name, pins = self.netlist.instances[instance]
+        directions = self.masters[master_name].directions
+        return [self.netlist.find(bits[0]) for pin, bits in pins.items()
+                if len(bits) == 1 and directions.get(pin) == "INPUT"]
+
 
 def read_def_outline(path):
     """Die box, row boxes and placed components of a DEF, in microns"""
