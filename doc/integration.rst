@@ -69,6 +69,10 @@ any order.
 Pin order
 =========
 
+The block is 167.562 x 233.01 um from release 1.1 on (release 1.0: 169.182 x 235.17 um). The pins keep the
+order below, but their positions moved with the smaller outline, so take the outline and the pins from the
+1.1 LEF and pin table, not from those of 1.0.
+
 ``make views`` writes the pin positions of the final layout to ``hfg_pins.csv`` beside the other views. Each
 row gives a signal pin, its edge, its layer and the centre of its shape in um, with the west and east edges
 listed from north to south and the north edge from west to east. The floorplan script places the pins by
@@ -157,21 +161,21 @@ their checks, and in ``shift`` so do the registers behind every gate. The timing
 ``timing_func.sdc``, which is ``hfg_func.sdc`` without ``set_driving_cell`` and is not handed off.
 
 ``make sdc-readback`` reads each file back in a new timer session for each mode and each of the slow and
-fast corners, with the hand-off netlist, the hand-off SPEF and the kit's libraries. The step fails on any
-warning once the constraints are being read, such as an object that matches nothing, and on a line that the
-timer cannot read. It writes the worst setup and hold slack of each mode and corner into
+fast corners, with the hand-off netlist, the hand-off SPEF and the kit's libraries. Each session first
+reports the parasitic annotation of the netlist, and the step fails on any driver that the SPEF leaves
+without parasitics or with parasitics that miss some of its loads. It also fails on any warning once the
+constraints are being read, such as an object that matches nothing, and on a line that the timer cannot
+read. It writes the worst setup and hold slack of each mode and corner into
 ``build/hfg/views/sdc_readback.rpt``, beside the sign-off command's figures from
-``build/hfg/signoff/report.json``. A row is marked "not compared" where that report is missing or was made
-from another layout or other constraints. The step fails when a row is not compared or when a figure
-differs from sign-off's by more than 4 ps. ``make signoff`` runs it after the sign-off command.
+``build/hfg/signoff/report.json``, with the annotation figures of each session. A row is marked "not
+compared" where that report is missing or was made from another layout or other constraints. The step
+fails when a row is not compared or when a figure differs from sign-off's by more than 1 ps. ``make
+signoff`` runs it after the sign-off command.
 
-The sign-off command extracts its own parasitics with via resistance, which the hand-off SPEF does not
-include. On the released layout (run 13) the setup rows came within 1.0 ps of sign-off, and the hold rows at
-the fast corner read 10.0 ps against sign-off's 6.8 ps. The routed ECO repairs hold to 10 ps on the flow's
-extraction, and the sign-off extraction reads the 512-bit line paths between the snoop interface and the
-forward buffer 3.2 ps lower. Read back on the sign-off command's own SPEF of the fast corner, the same
-constraints gave 6.8 ps of hold and 53.3 ps of setup in ``func``, sign-off's figures. Allow for that
-difference when you time the block flat on the hand-off SPEF.
+The hand-off SPEF is extracted with via resistance, as the sign-off command extracts its own, so you can
+time the block flat on it and read sign-off's figures. Release 1.0's SPEF left via resistance out and read
+hold 3.2 ps better than sign-off on the 512-bit line paths between the snoop interface and the forward
+buffer. Take the 1.1 SPEF with the 1.1 netlist and layout.
 
 Device and host rules
 =====================
@@ -226,10 +230,9 @@ The Makefile builds the views from a clean checkout. None of them is committed.
      - The final Verilog netlist with the scan chains stitched, ``hfg.v``. It lists the tap and fill cells
        too.
    * - SPEF
-     - Parasitics extracted from the final layout, ``hfg.spef``. The kit has one set of extraction rules, so
-       the one file serves every corner. It leaves out via resistance (section `Constraints`_). The
-       forwarding clock gate keeps the synthesis name ``u_tx_out.u_forward_gate/u_cell``, and a timer that
-       reads ``/`` as the hierarchy divider leaves its four pins unannotated.
+     - Parasitics extracted from the final layout with via resistance, ``hfg.spef``. The kit has one set of
+       extraction rules, so the one file serves every corner. Every net of the netlist is in it, those with
+       one pin (unconnected inputs and unused carry outputs) with no capacitance.
    * - SDC
      - One plain constraint file per mode, ``hfg_func.sdc`` and ``hfg_shift.sdc``, with the port budgets
        resolved on the final layout (section `Constraints`_)

@@ -1010,10 +1010,8 @@ test, and its commit names that reason.
 
 The hold closure after the freeze (run 13) kept the RTL and the outline and changed the layout. Its
 hold buffers fell from 10,604 to 3,506, the cells after layout to 52,705 and the standard-cell area to
-9,039 um2, so the core is 51.95% used. A core derived from that area at 53% and 1.4, 163.242 x
-228.69 um, was tried in run 15. Its global routing left hold at -13.9 ps on the east line paths. With
-the routing stage's limit lowered it routed, with 15.3 ps of setup and 8.1 ps of hold in sign-off, but
-its other sign-off groups were not run, so release 1.0 keeps the frozen outline.
+9,039 um2, so the core was 51.95% used. Release 1.1 keeps the RTL and derives the outline again from
+that area (section Main sizes): core 163.242 x 228.69 um, die 167.562 x 233.01 um (39,044 um2).
 
 Bus wires over the macros
 -------------------------
@@ -1112,8 +1110,12 @@ held high, and it takes the same clock net as the data gate and stands beside it
 TX control register beside the ``tx_fclk`` pin, so that the tree builder balances it with the lane registers'
 leaves. After the tree is built the clock step moves the launch cell onto that leaf. The launch cell is an
 AO22 that selects the clock as an output DDR multiplexer would, and the same output buffer as the data bits
-(BUFx4) follows it. One BUFx2 delays the launch cell's clock, because the lane bits leave their registers
-through an inverter after the clock-to-output and the launch cell alone would lead them by about 30 ps.
+(BUFx4) follows it. A delay cell ahead of the launch cell's clock pin makes up for the lane bits leaving
+their registers through an inverter after the clock-to-output, since the launch cell alone would lead them by
+about 30 ps. The clock step puts a BUFx2 there. The routed ECO then times each candidate (BUFx2 to BUFx4, and
+the delay cells HB1xp67 to HB4xp67) in place, one corner a session, and keeps the one that leaves the widest
+worst margin over both sides of the TX window at both corners, because the balance of the two leaves moves
+from layout to layout.
 
 The copy is needed because the gated branch holds 200 to 250 ps of delay at SS that a path around it would
 miss. With the same cells on both paths the delays track each other at all corners, and what remains is the
