@@ -172,6 +172,26 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - not run
      - 9,001 (``check_outline``)
      - 52,240
+   * - 16
+     - ``61cd387`` to ``3cd5252``, one change at a time
+     - GDS on the 1.1 outline; sign-off slack, electrical and ir, and the project's checks
+     - +36.3 (sign-off +36.2)
+     - 0
+     - +10.0 (sign-off +7.2)
+     - 0
+     - not run
+     - 9,006
+     - 52,334
+   * - 17
+     - ``3cd5252``
+     - whole ``make signoff`` in a clone with run 16's build folder, SIGNOFF PASS
+     - sign-off +36.2
+     - 0
+     - sign-off +7.2
+     - 0
+     - 0
+     - 9,006
+     - 52,334
 
 Records:
 
@@ -188,6 +208,9 @@ Records:
   their slacks, port hold delays, hold repair at global routing and in the ECO), with the hold buffers
   by class before and after, and the smaller outline tried in run 15.
 - ``run14_release.rst``: the release run of tag ``v1.0``.
+- ``run16_18_outline_53.rst``: release 1.1 on the outline derived again at 53%, the hold lost at
+  global routing and the TX launch delay, the hand-off SPEF with via resistance, and the
+  register-to-register hold buffers traced and one attempt at them.
 
 Tracker depth
 -------------
