@@ -192,6 +192,16 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 9,006
      - 52,334
+   * - 18
+     - ``080b9fe``, tag ``v1.1``
+     - whole ``make signoff`` and ``make views`` from a clean clone, SIGNOFF PASS, release run
+     - sign-off +36.2
+     - 0
+     - sign-off +7.2
+     - 0
+     - 0
+     - 9,006
+     - 52,334
 
 Records:
 
@@ -211,6 +221,7 @@ Records:
 - ``run16_18_outline_53.rst``: release 1.1 on the outline derived again at 53%, the hold lost at
   global routing and the TX launch delay, the hand-off SPEF with via resistance, and the
   register-to-register hold buffers traced and one attempt at them.
+- ``run18_release.rst``: the release run of tag ``v1.1``.
 
 Tracker depth
 -------------

@@ -153,9 +153,10 @@ Run 17, commit ``3cd5252``
    that commit's views (the flow's SPEF, limit 4 ps); the views of ``0d961dd`` were then made and read
    back on the same layout (below).
 
-Run 18, the release run
+Run 18, commit ``080b9fe``, the release run
    A whole ``make signoff`` and ``make views`` from a clean clone of the release commit with an empty
-   build folder and an empty home folder (``runs/run18_release.rst``).
+   build folder and an empty home folder: SIGNOFF PASS, run 17's DEF byte for byte, both readbacks
+   and every project check passed (``runs/run18_release.rst``).
 
 Release 1.0 was rebuilt from its tag in a clean clone (``make gds``): the final DEF equalled run 13's
 byte for byte.

@@ -11,9 +11,11 @@ instances after layout, fill and taps left out.
 <img src="runs/images/run17_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges and clock root (run 17)">
 
 **Status: SIGNOFF PASS, release 1.1.** The figures below come from the layout of commit `3cd5252`
-(run 17, a whole `make signoff`), on the outline derived again for release 1.1; every project check
-passed on it. The release run of tag `v1.1` is run 18. The sign-off command measures the rows marked
-"sign-off"; the project's scripts in `scripts/` measure the rest on the same final layout.
+(run 17, a whole `make signoff`), on the outline derived again for release 1.1. Run 18, the release
+run of tag `v1.1` (commit `080b9fe`), rebuilt it from a clean checkout byte for byte and gave SIGNOFF
+PASS with the same figures; both readbacks and every project check passed. The sign-off command
+measures the rows marked "sign-off"; the project's scripts in `scripts/` measure the rest on the same
+final layout.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
@@ -43,8 +45,8 @@ passed on it. The release run of tag `v1.1` is run 18. The sign-off command meas
 | Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed | 17, `3cd5252` (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. `runs/README.rst` has every run, and `runs/run16_18_outline_53.rst` the record behind these
-figures.
+estimates. `runs/README.rst` has every run, and `runs/run16_18_outline_53.rst` and
+`runs/run18_release.rst` the records behind these figures.
 
 ## Release 1.1
 
@@ -104,6 +106,12 @@ with those of 1.1.
 - The flow's own extraction leaves out via resistance, so after the routed ECO the flow reads hold
   about 3 ps better than sign-off on the 512-bit line paths. The ECO repairs to 10 ps for that reason.
   The hand-off SPEF is extracted with via resistance and reads sign-off's figures.
+- 875 register-to-register hold buffers remain (run 17). On run 13's layout most sat on register
+  copies through one inverter between leaves of different clock gates, with only the clock-to-output
+  as data delay; one attempt (a leaf delay at the clock tree stage) moved the shortfall to the east
+  input ports and was not taken. 538 more serve shift mode only, behind the rx lanes' reset gates.
+- One row of the SDC readback, `func` hold at SS, reads 1.1 ps under sign-off, because the plain SDC
+  names one reference pin for both corners. The readback's limit is 1.5 ps.
 - The TX launch delay is chosen among seven cells, so the TX window's worst margin moves in steps
   (36.5 ps with HB3xp67, 27.2 ps with HB4xp67 on run 17's layout).
 - Timing at global routing is sensitive to small changes: on run 13's layout, one extra leaf buffer
