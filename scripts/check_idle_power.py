@@ -13,6 +13,12 @@ from timing import run_sessions, session_env
 
 CHECK = "check_idle_power"
 RATIO_LIMIT_PCT = 15.0
+# The ratio holds at the typical corner and at the hot slow one (0.63 V, 100 C), where leakage is
+# largest; the specification's reason for it is the standby budget while the link idles.
+CORNERS = {"typical": "TT (0.7 V, 25 C)", "slow": "SS (0.63 V, 100 C)"}
+# the design's power groups, as scripts/power.tcl writes them
+GROUPS = ["clock_gates", "clock_buffers", "register_clock_pins", "registers", "logic", "hold_buffers", "port_buffers",
+          "sram"]
 # The testbench marks where each activity window starts; both windows run to the end of the run.
 WINDOWS = {"idle": "idle_start_ns", "workload": "mix_start_ns"}
 WINDOW_MARGIN_NS = 100.0
@@ -116,6 +122,45 @@ def read_power(path):
     return groups
 
 
+def read_breakdown(path):
+    """The design's groups: {group: (internal, switching, leakage, cells)}"""
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    groups = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0] == "#":
+            continue
+        if len(words) != 5 or words[0] not in GROUPS:
+            raise CheckError(f"unreadable line in {path}: {line.strip()}")
+        groups[words[0]] = tuple(float(value) for value in words[1:4]) + (int(words[4]),)
+    missing = set(GROUPS) - set(groups)
+    if missing:
+        raise CheckError(f"{path} has no {' or '.join(sorted(missing))} group")
+    return groups
+
+
+def print_breakdown(corner, test, groups, total):
+    """One table of a window at a corner, in mW, with the SRAMs marked as an estimate"""
+    print(f"breakdown {corner} {test}: group, cells, internal, switching, leakage, total (mW)")
+    summed = [0.0, 0.0, 0.0]
+    for group in GROUPS:
+        internal, switching, leakage, cells = groups[group]
+        if group != "sram":
+            summed = [summed[0] + internal, summed[1] + switching, summed[2] + leakage]
+        label = "sram (estimate, typical view)" if group == "sram" else group
+        print(f"  {label:32s} {cells:6d} {internal * 1e3:9.4f} {switching * 1e3:9.4f} {leakage * 1e3:9.4f} "
+              f"{(internal + switching + leakage) * 1e3:9.4f}")
+    cells_total = sum(summed)
+    print(f"  {'standard cells':32s} {'':6s} {summed[0] * 1e3:9.4f} {summed[1] * 1e3:9.4f} {summed[2] * 1e3:9.4f} "
+          f"{cells_total * 1e3:9.4f}")
+    # the breakdown must add up to the timer's own report of the same session
+    if abs(cells_total - total) > 0.005 * total:
+        raise CheckError(f"the {corner} {test} breakdown adds up to {cells_total * 1e3:.4f} mW, the timer's report to "
+                         f"{total * 1e3:.4f} mW")
+    return summed
+
+
 def main():
     parser = argparse.ArgumentParser(description="standard-cell power with idle flits against full load")
     parser.add_argument("--netlist", required=True, help="the final netlist")
@@ -171,40 +216,52 @@ def main():
         pin_path = os.path.join(work, f"{test}_pins.saif")
         annotated, skipped = pin_saif(read_saif_nets(path), connectivity, pin_path)
         progress(CHECK, f"{test}: activity on the pins of {annotated} cells, {skipped} left to the timer's estimate")
-        out = os.path.join(work, f"power_{test}.rpt")
-        if os.path.exists(out):
-            os.remove(out)
-        jobs[f"power_{test}"] = session_env(args.def_file, "typical", args.spef, work, CHECK_OUT=out, CHECK_SAIF=pin_path,
-                                            CHECK_SAIF_SCOPE=SCOPE)
+        for corner in CORNERS:
+            out = os.path.join(work, f"power_{test}_{corner}.rpt")
+            breakdown = os.path.join(work, f"power_{test}_{corner}.groups")
+            for path in (out, breakdown):
+                if os.path.exists(path):
+                    os.remove(path)
+            jobs[f"power_{test}_{corner}"] = session_env(args.def_file, corner, args.spef, work, CHECK_OUT=out,
+                                                         CHECK_BREAKDOWN=breakdown, CHECK_SAIF=pin_path,
+                                                         CHECK_SAIF_SCOPE=SCOPE)
     logs = run_sessions(CHECK, "power.tcl", work, jobs)
 
     # standard cells with the clock tree; the SRAMs only as an estimate
     power = {}
-    for test in WINDOWS:
-        lines = logs[f"power_{test}"]
-        annotation = {match.group(1): int(match.group(2)) for match in
-                      (re.match(r"^(saif|unannotated)\s+(\d+)", line) for line in lines) if match}
-        if "saif" not in annotation:
-            raise CheckError(f"the {test} session reported no activity annotation")
-        share = 100.0 * annotation["saif"] / (annotation["saif"] + annotation.get("unannotated", 0))
-        progress(CHECK, f"{test}: {share:.1f}% of pins annotated from the simulation")
-        if share < MIN_ANNOTATED_PCT:
-            raise CheckError(f"only {share:.1f}% of the pins took the {test} activity")
-        groups = read_power(jobs[f"power_{test}"]["CHECK_OUT"])
-        cells = groups["Total"] - groups["Macro"]
-        progress(CHECK, f"{test}: sequential {groups['Sequential'] * 1e3:.3f} mW, combinational "
-                        f"{groups['Combinational'] * 1e3:.3f} mW, clock {groups['Clock'] * 1e3:.3f} mW, "
-                        f"SRAMs {groups['Macro'] * 1e3:.3f} mW (estimate, typical view)")
-        power[test] = cells
-        if cells <= 0:
-            raise CheckError(f"the {test} standard-cell power is {cells}")
+    leakage = {}
+    for corner in CORNERS:
+        for test in WINDOWS:
+            label = f"power_{test}_{corner}"
+            lines = logs[label]
+            annotation = {match.group(1): int(match.group(2)) for match in
+                          (re.match(r"^(saif|unannotated)\s+(\d+)", line) for line in lines) if match}
+            if "saif" not in annotation:
+                raise CheckError(f"the {test} session at {corner} reported no activity annotation")
+            share = 100.0 * annotation["saif"] / (annotation["saif"] + annotation.get("unannotated", 0))
+            progress(CHECK, f"{test} at {corner}: {share:.1f}% of pins annotated from the simulation")
+            if share < MIN_ANNOTATED_PCT:
+                raise CheckError(f"only {share:.1f}% of the pins took the {test} activity at {corner}")
+            groups = read_power(jobs[label]["CHECK_OUT"])
+            cells = groups["Total"] - groups["Macro"]
+            progress(CHECK, f"{test} at {corner}: sequential {groups['Sequential'] * 1e3:.3f} mW, combinational "
+                            f"{groups['Combinational'] * 1e3:.3f} mW, clock {groups['Clock'] * 1e3:.3f} mW, "
+                            f"SRAMs {groups['Macro'] * 1e3:.3f} mW (estimate, typical view)")
+            if cells <= 0:
+                raise CheckError(f"the {test} standard-cell power at {corner} is {cells}")
+            summed = print_breakdown(corner, test, read_breakdown(jobs[label]["CHECK_BREAKDOWN"]), cells)
+            power[(corner, test)] = cells
+            leakage[(corner, test)] = summed[2]
 
     results = Results(CHECK)
-    print(f"cell_power_mw_workload {power['workload'] * 1e3:.3f}")
-    print(f"cell_power_mw_idle {power['idle'] * 1e3:.3f}")
-    ratio = 100.0 * power["idle"] / power["workload"]
-    results.figure("idle_power_ratio_pct", ratio, f"standard cells with clock tree, limit {RATIO_LIMIT_PCT:.0f}",
-                   ratio <= RATIO_LIMIT_PCT)
+    for corner, name in CORNERS.items():
+        suffix = "" if corner == "typical" else f"_{corner}"
+        print(f"cell_power_mw_workload{suffix} {power[(corner, 'workload')] * 1e3:.3f}")
+        print(f"cell_power_mw_idle{suffix} {power[(corner, 'idle')] * 1e3:.3f}")
+        print(f"cell_leakage_mw{suffix} {leakage[(corner, 'idle')] * 1e3:.4f}")
+        ratio = 100.0 * power[(corner, "idle")] / power[(corner, "workload")]
+        results.figure(f"idle_power_ratio{suffix}_pct", ratio,
+                       f"standard cells with clock tree at {name}, limit {RATIO_LIMIT_PCT:.0f}", ratio <= RATIO_LIMIT_PCT)
     return results.finish()
 
 

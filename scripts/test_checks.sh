@@ -90,6 +90,18 @@ workload_saif=build/checks/idle_power/netlist_workload/workload.saif
 expect 1 idle_as_workload $python scripts/check_idle_power.py --netlist "$netlist" --def "$tree_def" \
     --idle-saif "$workload_saif" --workload-saif "$workload_saif" --work "$work/idle_as_workload"
 
+# The layout with every RVT cell turned back into LVT leaks about five times as much at the hot
+# slow corner, which must fail the ratio there while the typical corner passes.
+idle_saif=build/checks/idle_power/netlist_idle/idle.saif
+sed -f tests/cases/all_lvt.sed "$tree_def" > "$work/all_lvt.def"
+expect 1 idle_all_lvt $python scripts/check_idle_power.py --netlist "$netlist" --def "$work/all_lvt.def" \
+    --idle-saif "$idle_saif" --workload-saif "$workload_saif" --work "$work/idle_all_lvt"
+if ! grep -q "^idle_power_ratio_slow_pct .* FAIL" "$work/idle_all_lvt.log" || \
+        ! grep -q "^idle_power_ratio_pct .* PASS" "$work/idle_all_lvt.log"; then
+    echo "test_checks: idle_all_lvt did not fail at the slow corner alone"
+    failed=$((failed + 1))
+fi
+
 # hand-off parasitics with one net renamed, read back at one corner
 handoff_spef=${HANDOFF_SPEF:-build/hfg/views/hfg.spef}
 rm -rf "$work/net_renamed.spef" "$work/readback_net_renamed"
