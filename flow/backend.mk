@@ -18,13 +18,16 @@ $(call layout,flow/clock_report.tcl,$(1).clock_fast.rpt,DB_IN=$(1).odb SDC=$(FUN
 endef
 
 # Build the clock trees, take the port budgets from them and repair at both corners, then repair
-# hold in shift mode at the fast corner.
-$(BUILD)/cts.stamp: $(BUILD)/6_place.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/cts.tcl flow/scan_order.tcl \
+# hold in shift mode at the fast corner. Cells on paths with more setup slack (ps) than the margin
+# become RVT ahead of hold repair.
+CTS_VT_MARGIN := 30
+$(BUILD)/cts.stamp: $(BUILD)/6_place.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/cts.tcl flow/vt_recover.tcl flow/scan_order.tcl \
 		flow/shift_hold.tcl flow/clock_report.tcl FORCE
 	$(stamp)
 $(BUILD)/7_cts.def: $(BUILD)/cts.stamp
 	@echo "flow: clock tree synthesis"
 	$(call layout,flow/cts.tcl,$(BUILD)/7_cts_func,DB_IN=$(BUILD)/6_place.odb SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" \
+		VT_MARGIN=$(CTS_VT_MARGIN) \
 		CHAINS_IN=$(BUILD)/5_stitch.chains)
 	@cp $(BUILD)/7_cts_func.chains $(BUILD)/7_cts.chains
 	@echo "flow: hold repair in shift mode"
@@ -54,9 +57,12 @@ route: $(BUILD)/9_route.def
 # extracts the wires with via resistance, read up to 3 ps less than the flow's after an ECO to 8 ps.
 # The TX launch delay is chosen among these cells by the TX window's margins at both corners.
 ECO_HOLD_MARGIN := 10
+# The routed design gives its setup slack beyond this margin (ps) to RVT cells before its hold
+# buffers. The margin covers the via resistance that the flow's extraction leaves out.
+ECO_VT_MARGIN := 25
 TX_LAUNCH_CELLS := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
 	HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-$(BUILD)/eco.stamp: $(BUILD)/9_route.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/tx_centre.tcl \
+$(BUILD)/eco.stamp: $(BUILD)/9_route.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/vt_recover.tcl flow/tx_centre.tcl \
 		flow/clock_report.tcl FORCE
 	$(stamp)
 $(BUILD)/10_eco.def: $(BUILD)/eco.stamp
@@ -67,7 +73,7 @@ $(BUILD)/10_eco.def: $(BUILD)/eco.stamp
 		SDC=$(FUNC_SDC) CORNERS=fast TX_LAUNCH_CELLS="$(TX_LAUNCH_CELLS)")
 	@echo "flow: timing ECO"
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco_func,DB_IN=$(BUILD)/9_route.odb SDC=$(FUNC_SDC) \
-		TX_CENTRE="$(BUILD)/10_tx_slow.txt $(BUILD)/10_tx_fast.txt" \
+		TX_CENTRE="$(BUILD)/10_tx_slow.txt $(BUILD)/10_tx_fast.txt" VT_MARGIN=$(ECO_VT_MARGIN) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_ARGS="$(DETAILED_ROUTE_ARGS)")
 	@echo "flow: hold ECO in shift mode"
 	$(call layout,flow/eco.tcl,$(BUILD)/10_eco,DB_IN=$(BUILD)/10_eco_func.odb SDC=$(SHIFT_SDC) CORNERS=fast \

@@ -50,7 +50,7 @@ set_dont_use $dont_use_cells
 
 # Keep the cells that the RTL places by hand (clock gates, the TX launch cell and pin buffers,
 # all RVT) as they are, because repair would resize or remove them.
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_R"]
+set_dont_touch [get_cells -filter "ref_name =~ *_ASAP7_75t_R" $hand_placed_cells]
 
 # Extract the routed wires and hand them to the timer through a SPEF file, which is the way that
 # works in every tool of the flow, then read the constraints again for the port budgets.

@@ -477,9 +477,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 
+# Give the setup slack beyond a margin back as RVT cells before hold repair, so that hold repair
+# counts the slower data paths.
+source [file dirname [info script]]/vt_recover.tcl
+recover_vt $::env(VT_MARGIN)
+
 # Free the hold buffers for hold repair alone. The input ports and the SRAM inputs each need about
 # 50 ps at the fast corner, which takes five BUFx2 but two HB4xp67.
-set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_$hold_cell_vt]
 unset_dont_use $hold_buffers
 
 # Delay each input port that misses hold at its port buffer, so that its hold delay stands by the
@@ -488,7 +493,7 @@ unset_dont_use $hold_buffers
 # measures that step at each port, the next two add what is left.
 # A port keeps at least 60 ps of setup slack at the slow corner. Clock ports are left alone.
 set port_hold_margin 8.0
-set port_hold_cell HB4xp67_ASAP7_75t_L
+set port_hold_cell HB4xp67_ASAP7_75t_$hold_cell_vt
 proc port_slacks {} {
     set found {}
     set clock_ports [get_ports {core_clk cfg_clk rx_fclk}]

@@ -26,10 +26,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A cell swapped to another threshold voltage keeps its footprint and pins, and so its wires.
 proc is_changed {inst} {
     global masters
     set name [$inst getName]
-    expr {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]}
+    set vt_suffix {_ASAP7_75t_(R|L|SL)$}
+    expr {![dict exists $masters $name] ||
+          [regsub $vt_suffix [dict get $masters $name] ""] ne [regsub $vt_suffix [[$inst getMaster] getName] ""]}
 }
 global_route -start_incremental
 
@@ -73,7 +76,7 @@ if {[info exists ::env(TX_CENTRE)]} {
 
 # Keep the hold cells as they are, because sizing for setup or slew would swap them for plain
 # buffers and give their hold delay away.
-set hold_cells [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_L"]
+set hold_cells [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
 set_dont_touch $hold_cells
 
 # size cells on the setup paths that still fail, without new buffers
@@ -83,10 +86,16 @@ repair_timing -setup -setup_margin 0 -skip_buffering -skip_pin_swap -skip_gate_c
 repair_design
 unset_dont_touch $hold_cells
 
+# Give the setup slack beyond a margin back as RVT cells, ahead of the hold buffers.
+if {[info exists ::env(VT_MARGIN)]} {
+    source [file dirname [info script]]/vt_recover.tcl
+    recover_vt $::env(VT_MARGIN)
+}
+
 # Put a hold buffer in front of each endpoint that misses hold by the margin (ps) or more, three
 # rounds at most.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-set hold_cell HB2xp67_ASAP7_75t_L
+set hold_cell HB2xp67_ASAP7_75t_$hold_cell_vt
 for {set round 1} {$round <= 3} {incr round} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin] {

@@ -17,17 +17,17 @@ global_route -start_incremental
 # Keep the hold cells of the clock-tree stage through the repairs, because the router's wires can
 # bring their slew near the limit and the repair then swaps such a cell, at a port most often, for
 # a plain buffer, which takes its hold delay away (66 port hold delays so on the 1.1 outline).
-set hold_cells [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_L"]
+set hold_cells [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
 set_dont_touch $hold_cells
 repair_design
 repair_timing -setup -setup_margin 5
-set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_$hold_cell_vt]
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 0 -max_buffer_percent 40 {*}$::env(GRT_HOLD_ARGS)
 set_dont_use $hold_buffers
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_L"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
 repair_design
-unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_L"]
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*"]
 detailed_placement
 global_route -end_incremental
 route_without_overflow $::env(OUT).congestion.rpt -verbose

@@ -4,6 +4,13 @@
 set design_top hfg
 set sram_masters {fakeram_256x128 fakeram7_64x256 fakeram7_64x28}
 set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
+# Cells that the RTL places by hand, all RVT: clock gates, clock muxes, the TX launch cell, its clock
+# buffer and the TX pin buffers. Repair keeps them while they are RVT.
+set hand_placed_cells {*.u_cell *.u_buffer *.u_mux *.u_select_inverter *.u_clock_buffer *.u_launch}
+
+# Hold repair takes RVT delay cells: about 20% more delay than LVT ones at the fast corner, for an
+# eighth of the leakage.
+set hold_cell_vt R
 
 # floorplan
 set core_utilization 0.53

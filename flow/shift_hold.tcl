@@ -11,7 +11,7 @@ report_worst_slack -min -digits 1
 # start behind the test clock muxes, are clocked after core_clk's mean arrival. Their input ports
 # and the crossings into them then miss hold at the fast corner, which the functional mode does
 # not see, so repair them with only that corner loaded.
-set hold_buffers [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_$hold_cell_vt]
 unset_dont_use $hold_buffers
 # Routing later takes up to about 21 ps from some of these paths (258 shift-mode misses at sign-off in
 # run 03). The ECO stage mends those on the routed wires, because a 25 ps margin here took 15,660

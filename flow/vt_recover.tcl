@@ -1,0 +1,105 @@
+# Threshold-voltage recovery
+
+# Swap LVT and SLVT cells on the data paths to their RVT twins, whose leakage is about an eighth,
+# where the setup slack at the slow corner stays above a margin. A twin has the same footprint
+# and pins, so placement and wires stay. The clock network, the cells that the RTL places by hand
+# and the TX lane paths, whose bits must leave alike, keep their cells.
+proc recover_vt {margin} {
+    global block db
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+
+    # find the candidates and their twins
+    set kept [dict create]
+    foreach cell [get_fanin -to [get_ports tx_lane*] -flat -only_cells] {
+        dict set kept [get_full_name $cell] 1
+    }
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} {
+            continue
+        }
+        # The fast corner's RVT library gives these cells arcs that the slow one lacks, and the
+        # timer drops them at the fast corner.
+        if {[regexp {^X(N)?OR2x} $base]} {
+            continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_R]
+        if {$twin eq "NULL" || [$inst isDoNotTouch] || [dict exists $kept [$inst getName]] || [is_clock_cell $inst]} {
+            continue
+        }
+        set cell [sta::find_instance [$inst getName]]
+        lappend candidates [list $inst $master $twin $cell]
+    }
+    puts "vt: [llength $candidates] candidate cells, [vt_counts]"
+
+    # Swap in rounds from the cells with the most slack down to the margin. A swapped cell whose
+    # paths then fall under the margin goes back, for good.
+    set tried [dict create]
+    foreach reserve {80 40 20 10 0} {
+        set swapped {}
+        foreach candidate $candidates {
+            lassign $candidate inst master twin cell
+            if {![dict exists $tried [$inst getName]] && [cell_slack $cell] >= $margin + $reserve} {
+                lappend swapped $candidate
+            }
+        }
+        foreach candidate $swapped {
+            lassign $candidate inst master twin cell
+            $inst swapMaster $twin
+        }
+        set returned {}
+        foreach candidate $swapped {
+            lassign $candidate inst master twin cell
+            if {[cell_slack $cell] < $margin} {
+                lappend returned $candidate
+            }
+        }
+        foreach candidate $returned {
+            lassign $candidate inst master twin cell
+            $inst swapMaster [$db findMaster $master]
+        }
+        foreach candidate $swapped {
+            dict set tried [[lindex $candidate 0] getName] 1
+        }
+        puts [format "vt: reserve %d ps, %d cells swapped, %d returned, worst setup slack %.1f ps" $reserve \
+            [llength $swapped] [llength $returned] [worst_slack max]]
+    }
+    puts "vt: after, [vt_counts]"
+}
+
+# Return the worst setup slack over a cell's signal pins, or a large number where none is timed.
+proc cell_slack {cell} {
+    set worst 1e6
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Return whether a cell drives a clock net or gates a clock.
+proc is_clock_cell {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc vt_counts {} {
+    set counts [dict create R 0 L 0 SL 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    return "RVT [dict get $counts R], LVT [dict get $counts L], SLVT [dict get $counts SL] cells"
+}
