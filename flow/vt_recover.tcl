@@ -1,10 +1,11 @@
 # Threshold-voltage recovery
 
 # Swap LVT and SLVT cells on the data paths to their RVT twins, whose leakage is about an eighth,
-# where the setup slack at the slow corner stays above a margin. A twin has the same footprint
+# where the setup slack at the slow corner stays above a margin and the output slew below a limit
+# (ps), which leaves room under the 320 ps of the constraints. A twin has the same footprint
 # and pins, so placement and wires stay. The clock network, the cells that the RTL places by hand
 # and the TX lane paths, whose bits must leave alike, keep their cells.
-proc recover_vt {margin} {
+proc recover_vt {margin {slew_limit 250.0}} {
     global block db
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -34,6 +35,23 @@ proc recover_vt {margin} {
     }
     puts "vt: [llength $candidates] candidate cells, [vt_counts]"
 
+    # Return RVT cells that an earlier stage swapped and whose edge the routed wires have slowed
+    # past the limit.
+    set slowed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base] || [$inst isDoNotTouch] || [is_clock_cell $inst]} {
+            continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_L]
+        set cell [sta::find_instance [$inst getName]]
+        if {$twin ne "NULL" && [output_slew $cell] > $slew_limit} {
+            $inst swapMaster $twin
+            incr slowed
+        }
+    }
+    puts "vt: $slowed RVT cells over the slew limit returned to LVT"
+
     # Swap in rounds from the cells with the most slack down to the margin. A swapped cell whose
     # paths then fall under the margin goes back, for good.
     set tried [dict create]
@@ -52,7 +70,7 @@ proc recover_vt {margin} {
         set returned {}
         foreach candidate $swapped {
             lassign $candidate inst master twin cell
-            if {[cell_slack $cell] < $margin} {
+            if {[cell_slack $cell] < $margin || [output_slew $cell] > $slew_limit} {
                 lappend returned $candidate
             }
         }
@@ -77,6 +95,14 @@ proc cell_slack {cell} {
         if {[string is double -strict $slack] && $slack < $worst} {
             set worst $slack
         }
+    }
+    return $worst
+}
+
+proc output_slew {cell} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
 }
