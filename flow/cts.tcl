@@ -437,8 +437,11 @@ if {[llength $delays]} {
 }
 puts [format "cts: %d buffers ahead of the cfg_clk mux; cfg_clk mean %.1f ps, core_clk mean %.1f ps" [llength $delays] $cfg_mean $core_mean]
 
-# Feed the test clock inputs of both muxes from a tap beside the root, so that in shift mode the
-# rx_fclk and cfg_clk trees start about where core_clk's branches do.
+# Feed the test clock inputs of both muxes from a tap beside the root. In shift mode the RX capture
+# registers still arrive about 15 ps after core_clk's mean at the fast corner (run 17), because the
+# tap's wire to the mux at the west pin is long. A tap at the pin would cure that, but every
+# register that the RX tree launches would then lose as much hold, and core_clk's insertion rose
+# by 14 ps with the stub on its port net.
 set tap [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clock_test_tap]
 $tap setLocation {*}[$root getLocation]
 $tap setPlacementStatus PLACED
@@ -561,6 +564,13 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     estimate_parasitics -placement
     puts [format "cts: round %d, %d port hold buffers, %d ports still short" $round $added [dict size [port_slacks]]]
+}
+
+# Make the RX lane port buffers hold cells as well. These ports miss hold only in shift mode, where
+# they count from core_clk's mean arrival and reach their capture registers through the reset gate
+# alone. Their setup slack at the slow corner is about 200 ps.
+foreach port [get_ports rx_lane*] {
+    delay_port [get_name $port]
 }
 
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
