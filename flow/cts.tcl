@@ -217,8 +217,9 @@ set forward_gate [driver_of $forward_net]
 
 # Place the root clock gates beside the root: request, response and buffer paths, and the TX data
 # gate with its forwarding copy next to it on the same net.
+set root_net [output_net $root]
 set root_gates {}
-foreach iterm [$core_clk_net getITerms] {
+foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[is_clock_gate $inst] && [string match *root_gate* [$inst getName]]} {
         lappend root_gates $inst
@@ -230,6 +231,26 @@ foreach inst $root_gates {
     place_near $inst [expr {$core_x + $offset}] [expr {$core_y - 0.54}]
     set offset [expr {$offset + 2.7}]
 }
+
+# Gather the other clock gates on core_clk itself, the race tracker's entry gates among them, in
+# rows below the root gates. The tree above them runs at idle, so it should be short; the wires from
+# the gates out to their registers toggle only while a gate is open.
+set free_gates {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst] && $inst ni $root_gates} {
+        lappend free_gates $inst
+    }
+}
+set gate_columns 10
+set index 0
+foreach inst $free_gates {
+    set column [expr {$index % $gate_columns}]
+    set row [expr {$index / $gate_columns}]
+    place_near $inst [expr {$core_x + 2.7 * ($column - $gate_columns / 2)}] [expr {$core_y - 1.08 - 0.27 * $row}]
+    incr index
+}
+puts "cts: [llength $free_gates] clock gates on core_clk placed below the root"
 
 # Put the launch cell, its output buffer and the ungated TX control registers beside the
 # tx_fclk pin, so that the forwarded clock leaves from the TX column like the lane bits.
