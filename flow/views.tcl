@@ -24,8 +24,26 @@ switch $::env(VIEW) {
         set note "/* Timing view of $design_top at the $corner corner, written by flow/views.tcl from the final layout.\n"
         append note "   Figures that involve the SRAMs ([join $sram_masters {, }]) rest on their typical-only\n"
         append note "   timing views, derated by 10%, and are estimates. */\n"
+        set text [string range $text 0 $split-1]$note[string range $text $split end]
+
+        # Give the view the block's leakage at its corner: the standard cells' at an even duty on
+        # every pin, and the SRAMs' from their typical view, which makes the sum an estimate.
+        set power [sta::design_power [lindex [sta::scenes] 0]]
+        set leakage [lindex $power 2]
+        set sram_leakage [lindex $power 18]
+        set cell_line "  cell (\"$design_top\") \{\n"
+        set at [string first $cell_line $text]
+        if {$at < 0} {
+            error "views: no cell group for $design_top in the timing view"
+        }
+        set at [expr {$at + [string length $cell_line]}]
+        set leakage_lines [format "    /* standard cells %.4f mW, SRAMs %.4f mW (estimate) */\n    cell_leakage_power : %.0f;\n" \
+            [expr {($leakage - $sram_leakage) * 1e3}] [expr {$sram_leakage * 1e3}] [expr {$leakage * 1e12}]]
+        set text [string range $text 0 $at-1]$leakage_lines[string range $text $at end]
+        puts [format "views: leakage at the %s corner %.4f mW, standard cells %.4f mW" $corner [expr {$leakage * 1e3}] \
+            [expr {($leakage - $sram_leakage) * 1e3}]]
         set file [open $::env(OUT) w]
-        puts -nonewline $file [string range $text 0 $split-1]$note[string range $text $split end]
+        puts -nonewline $file $text
         close $file
     }
     layout {
