@@ -13,7 +13,22 @@ proc recover_vt {margin {slew_limit 250.0}} {
     # find the candidates and their twins
     set kept [dict create]
     foreach cell [get_fanin -to [get_ports tx_lane*] -flat -only_cells] {
-        dict set kept [get_full_name $cell] 1
+        dict set kept [string map {[ \\[ ] \\]} [get_full_name $cell]] 1
+    }
+
+    # Keep the cells that drive output ports, whose load lies outside the block. A scan-out buffer
+    # swapped to RVT read 330 ps of slew at SS in sign-off, over the limit of 320 ps, where the flow's
+    # own extraction read under 250 ps.
+    set port_drivers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set port_drivers [[$iterm getInst] getName] 1
+            }
+        }
     }
     set candidates {}
     foreach inst [$block getInsts] {
@@ -27,7 +42,8 @@ proc recover_vt {margin {slew_limit 250.0}} {
             continue
         }
         set twin [$db findMaster ${base}_ASAP7_75t_R]
-        if {$twin eq "NULL" || [$inst isDoNotTouch] || [dict exists $kept [$inst getName]] || [is_clock_cell $inst]} {
+        if {$twin eq "NULL" || [$inst isDoNotTouch] || [dict exists $kept [$inst getName]] ||
+            [dict exists $port_drivers [$inst getName]] || [is_clock_cell $inst]} {
             continue
         }
         set cell [sta::find_instance [$inst getName]]
@@ -36,7 +52,7 @@ proc recover_vt {margin {slew_limit 250.0}} {
     puts "vt: [llength $candidates] candidate cells, [vt_counts]"
 
     # Return RVT cells that an earlier stage swapped and whose edge the routed wires have slowed
-    # past the limit.
+    # past the limit, and any that drive an output port.
     set slowed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -45,12 +61,12 @@ proc recover_vt {margin {slew_limit 250.0}} {
         }
         set twin [$db findMaster ${base}_ASAP7_75t_L]
         set cell [sta::find_instance [$inst getName]]
-        if {$twin ne "NULL" && [output_slew $cell] > $slew_limit} {
+        if {$twin ne "NULL" && ([dict exists $port_drivers [$inst getName]] || [output_slew $cell] > $slew_limit)} {
             $inst swapMaster $twin
             incr slowed
         }
     }
-    puts "vt: $slowed RVT cells over the slew limit returned to LVT"
+    puts "vt: $slowed RVT cells over the slew limit or at output ports returned to LVT"
 
     # Swap in rounds from the cells with the most slack down to the margin. A swapped cell whose
     # paths then fall under the margin goes back, for good.
