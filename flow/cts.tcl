@@ -293,6 +293,248 @@ set launch_delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $launc
     -net_name tx_launch_delay -location [list [expr {$tx_pin_x + 4.0}] [expr {$tx_pin_y + 0.54}]]]
 set_dont_touch [list $launch_delay [get_cells [$launch getName]]]
 
+# Move the balancing delay of the clock gates on core_clk below them. The tree builder balances
+# each gate's branch against the rest of the tree with buffers above the gate, which run while the
+# gateway idles: in run 25 the 44 buffers of the tree from the root to these gates and to the 46
+# ungated core registers took 0.295 mW of the 1.255 mW of idle power at SS, and the gates' clock
+# pins arrived 186 to 270 ps after the port, against 101 ps at the root's output. Each gate now
+# takes its clock from a feeder beside it on the root's net, and a chain below the gate, which
+# stops with the gate, gives its registers the arrival that the tree builder gave them: a BUFx4
+# that drives the gate's loads, and delay cells ahead of it. Buffers of the old tree left without
+# loads are removed. What still runs at idle is mostly the gates' own clock pins, 2.1 fF each.
+proc load_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+proc mean_of {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin $corner]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Return the buffers of the tree that a net feeds, leaves first.
+proc tree_buffers {net} {
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers {*}[tree_buffers [output_net $inst]] $inst
+        }
+    }
+    return $buffers
+}
+
+# Put a clock cell ahead of pins on a gate's branch, and return the cell.
+proc chain_cell {cell pins x y} {
+    set inst [insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name clock_gate_delay \
+        -net_name clock_gate_delay -location [list $x $y]]
+    set odb_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+    [output_net $odb_inst] setSigType CLOCK
+    [input_net $odb_inst] setSigType CLOCK
+    return $odb_inst
+}
+
+set feed_gates_per_buffer 12
+set feed_cell BUFx12f_ASAP7_75t_L
+set chain_driver BUFx4_ASAP7_75t_L
+set driver_sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set chain_tolerance 2.0
+estimate_parasitics -placement
+set root_out [output_net $root]
+set old_buffers [tree_buffers $root_out]
+set root_arrival [mean_of [load_pins $root_out] slow]
+# The feeders load the root, which delays every branch behind it alike. The root gates' clock pins,
+# which stay on the root's net, measure that shift, and the chains aim at the old arrivals plus it.
+set reference_pins {}
+foreach inst $root_gates {
+    if {[[$inst findITerm CLK] getNet] eq $root_out} {
+        lappend reference_pins [get_pins "[$inst getName]/CLK"]
+    }
+}
+set reference_slow [mean_of $reference_pins slow]
+# the registers that the old tree clocks without a gate, to report how far they move
+set ungated_pins {}
+foreach inst $old_buffers {
+    foreach pin [load_pins [output_net $inst]] {
+        if {[regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]]} {
+            lappend ungated_pins $pin
+        }
+    }
+}
+set ungated_before [dict create]
+set ungated_before_fast [dict create]
+foreach pin $ungated_pins {
+    dict set ungated_before [get_full_name $pin] [arrival $pin slow]
+    dict set ungated_before_fast [get_full_name $pin] [arrival $pin fast]
+}
+set reference_fast [mean_of $reference_pins fast]
+set targets [dict create]
+foreach inst $free_gates {
+    set pins [load_pins [output_net $inst]]
+    set clock [arrival [get_pins "[$inst getName]/CLK"] slow]
+    if {[llength $pins] && $clock > $root_arrival + 40.0} {
+        dict set targets $inst [list $pins [mean_of $pins slow] [mean_of $pins fast]]
+    }
+}
+set moved_gates [lsort -command {apply {{a b} {
+    lassign [location $a] ax ay
+    lassign [location $b] bx by
+    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+}}} [dict keys $targets]]
+unset_dont_touch [get_cells [lmap inst $moved_gates {$inst getName}]]
+set feeders {}
+for {set first 0} {$first < [llength $moved_gates]} {incr first $feed_gates_per_buffer} {
+    set group [lrange $moved_gates $first [expr {$first + $feed_gates_per_buffer - 1}]]
+    set feeder [odb::dbInst_create $block [$db findMaster $feed_cell] clock_gate_feed_[llength $feeders]]
+    set feed_net [odb::dbNet_create $block [$feeder getName]_net]
+    $feed_net setSigType CLOCK
+    [$feeder findITerm A] connect $root_out
+    [$feeder findITerm Y] connect $feed_net
+    set xs [lmap inst $group {lindex [location $inst] 0}]
+    set ys [lmap inst $group {lindex [location $inst] 1}]
+    place_near $feeder [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    foreach inst $group {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $feed_net
+    }
+    lappend feeders $feeder
+}
+
+# remove the buffers of the old tree that drive nothing now
+set removed 0
+set kept_buffers {}
+foreach inst $old_buffers {
+    set net [output_net $inst]
+    if {[llength [load_pins $net]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    } else {
+        lappend kept_buffers $inst
+    }
+}
+estimate_parasitics -placement
+set shift_slow [expr {[mean_of $reference_pins slow] - $reference_slow}]
+set shift_fast [expr {[mean_of $reference_pins fast] - $reference_fast}]
+puts [format "cts: %d clock gates fed by %d buffers on the root's net, %d buffers of the old tree removed; the root's loads arrive %+.1f ps later at SS, %+.1f ps at FF" \
+    [llength $moved_gates] [llength $feeders] $removed $shift_slow $shift_fast]
+
+# Grow a chain of delay cells ahead of a clock cell until the pins behind it arrive at the target
+# at SS, then tune the cells listed in tuned (cell and its masters, in turn) to the targets at both
+# corners. Return the number of cells added and the offsets left at SS and FF.
+proc lengthen {head pins target target_fast tuned} {
+    global db delay_cells chain_tolerance
+    lassign [location $head] x y
+    set added 0
+    for {set step 0} {$step < 16} {incr step} {
+        set short [expr {$target - [mean_of $pins slow]}]
+        if {$short <= $chain_tolerance} {
+            break
+        }
+        set cell [chain_cell [lindex $delay_cells 0] [list [get_pins "[$head getName]/A"]] $x $y]
+        incr added
+        # take the largest delay cell that does not overshoot by more than it leaves short
+        foreach master $delay_cells {
+            $cell swapMaster [$db findMaster $master]
+            set over [expr {[mean_of $pins slow] - $target}]
+            if {$over <= $chain_tolerance} {
+                break
+            }
+        }
+        if {$over > $short} {
+            # the smallest cell overshoots by more than it mends: take it out again
+            set in_net [input_net $cell]
+            set out_net [output_net $cell]
+            set head_pin [$head findITerm A]
+            $head_pin disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $out_net
+            $head_pin connect $in_net
+            incr added -1
+            break
+        }
+        set head $cell
+        if {[llength $tuned] < 4} {
+            lappend tuned $cell $delay_cells
+        } else {
+            lset tuned 2 $cell
+        }
+    }
+    foreach {cell masters} $tuned {
+        set best {}
+        foreach master $masters {
+            $cell swapMaster [$db findMaster $master]
+            set error [expr {abs([mean_of $pins slow] - $target) + abs([mean_of $pins fast] - $target_fast)}]
+            if {$best eq {} || $error < [lindex $best 0]} {
+                set best [list $error $master]
+            }
+        }
+        $cell swapMaster [$db findMaster [lindex $best 1]]
+    }
+    list $added [expr {[mean_of $pins slow] - $target}] [expr {[mean_of $pins fast] - $target_fast}]
+}
+
+# Build each gate's chain, a BUFx4 that drives its loads and delay cells ahead of it, until its
+# registers arrive as before.
+set chain_cells 0
+set worst_slow 0.0
+set worst_fast 0.0
+foreach inst $moved_gates {
+    lassign [dict get $targets $inst] pins target target_fast
+    lassign [location $inst] x y
+    set driver [chain_cell $chain_driver $pins $x $y]
+    incr chain_cells
+    lassign [lengthen $driver $pins [expr {$target + $shift_slow}] [expr {$target_fast + $shift_fast}] \
+        [list $driver $driver_sizes]] added off_slow off_fast
+    incr chain_cells $added
+    if {abs($off_slow) > 5.0 || abs($off_fast) > 5.0} {
+        puts [format "cts: gate %s: its registers arrive %+.1f ps from the tree's arrival at SS, %+.1f ps at FF" \
+            [$inst getName] $off_slow $off_fast]
+    }
+    set worst_slow [expr {max($worst_slow, abs($off_slow))}]
+    set worst_fast [expr {max($worst_fast, abs($off_fast))}]
+}
+puts [format "cts: %d cells below the gates; their registers arrive within %.1f ps of the tree's arrival at SS, %.1f ps at FF" \
+    $chain_cells $worst_slow $worst_fast]
+
+# The old tree's upper buffers lost most of their load and now clock the ungated registers early.
+# Delay each leaf that clocks only such registers back to their old arrival, with cells ahead of it.
+set leaf_cells 0
+set moves {}
+foreach inst $kept_buffers {
+    set pins [load_pins [output_net $inst]]
+    set flops [lmap pin $pins {expr {[regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]] ? $pin : [continue]}}]
+    if {[llength $flops] == 0 || [llength $flops] != [llength $pins]} {
+        continue
+    }
+    set before_slow 0.0
+    set before_fast 0.0
+    foreach pin $flops {
+        set before_slow [expr {$before_slow + [dict get $ungated_before [get_full_name $pin]]}]
+        set before_fast [expr {$before_fast + [dict get $ungated_before_fast [get_full_name $pin]]}]
+    }
+    set target [expr {$before_slow / [llength $flops] + $shift_slow}]
+    set target_fast [expr {$before_fast / [llength $flops] + $shift_fast}]
+    lassign [lengthen $inst $flops $target $target_fast {}] added off_slow off_fast
+    incr leaf_cells $added
+    lappend moves $off_slow
+}
+set_dont_touch [get_cells [concat {clock_gate_feed_* clock_gate_delay*} [lmap inst $moved_gates {$inst getName}]]]
+if {[llength $moves]} {
+    puts [format "cts: %d cells ahead of %d leaves of ungated registers; those arrive %+.1f to %+.1f ps from their old arrival at SS" \
+        $leaf_cells [llength $moves] [tcl::mathfunc::min {*}$moves] [tcl::mathfunc::max {*}$moves]]
+}
+
 # Return the clock pin of an odb instance for the timer.
 proc clock_pin {inst pin} {
     get_pins "[$inst getName]/$pin"
