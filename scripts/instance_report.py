@@ -14,7 +14,7 @@ REPORT = "instance_report"
 ORIGINS = [
     ("hold buffers", re.compile(r"^(hold|eco_hold|port_hold)\d*$")),
     ("clock tree", re.compile(r"^(clkbuf_\S+|clock_root\d*|clock_sram_tap_\d+|clock_test_tap|sram_clock\d*|"
-                              r"cfg_clock_delay\d*|tx_launch_delay\d*|clock_gate_feed_\d+|clock_gate_delay\d*|clkload\d+)$")),
+                              r"cfg_clock_delay\d*|tx_launch_delay\d*|clkload\d+)$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("repair buffers and resized gates", re.compile(r"^(rebuffer|remap|load_slew|wire|split|max_length|"
                                                     r"clone|gate_clone)\d+$")),
