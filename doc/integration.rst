@@ -207,6 +207,36 @@ M1 to M7 for signals. The block's static IR drop is at most 2% of the supply, co
 pins. Your chip grid must deliver the supply to those pins within its share of the chip's budget,
 because the drops add.
 
+Each Liberty view gives the block's leakage at its corner as ``cell_leakage_power``, in pW. It is the
+standard cells' leakage with every pin at an even duty, plus the SRAMs' leakage from their typical
+view, and a comment beside it gives the two parts. Use the standard-cell part for the standby budget,
+because the SRAMs' part is the same estimate at every corner. From the views of release 1.2:
+
+.. list-table:: Leakage in the Liberty views (release 1.2)
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Standard cells
+     - SRAMs (estimate)
+   * - ``hfg_slow.lib``
+     - SS, 0.63 V, 100 C
+     - 0.2425 mW
+     - 1.2890 mW
+   * - ``hfg_typical.lib``
+     - TT, 0.7 V, 25 C
+     - 0.0256 mW
+     - 1.2890 mW
+   * - ``hfg_fast.lib``
+     - FF, 0.77 V, 0 C
+     - 0.0155 mW
+     - 1.2890 mW
+
+These figures are from the views of run 25, the whole sign-off of the release 1.2 layout. With the
+testbench's idle activity the same standard cells leak 0.316 mW at SS, because their leakage depends
+on the state of their inputs. Most cells are RVT in release 1.2. Release 1.1 leaked 0.887 mW at SS
+with the same activity.
+
 Hand-off views
 ==============
 
@@ -225,7 +255,7 @@ The Makefile builds the views from a clean checkout. None of them is committed.
    * - Liberty
      - Timing views at the kit's SS, TT and FF corners, ``hfg_slow.lib``, ``hfg_typical.lib`` and
        ``hfg_fast.lib``, each written alone from the functional constraints without driving cells, so that
-       no arc contains the port driver. ``make liberty-readback`` compares their pins with the LEF and the
+       no arc contains the port driver. Each gives the block's leakage at its corner (section Supplies). ``make liberty-readback`` compares their pins with the LEF and the
        netlist and their port timing with the layout's, and writes ``liberty_readback.rpt``. With a driver
        at ``core_clk``, the views give the ``core_clk`` figures later than the layout does, because one pin
        capacitance cannot show the resistance of that pin's long wire to the clock root buffer. The report

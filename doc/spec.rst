@@ -1047,13 +1047,16 @@ Clocking
 the centre of the core. The trunk crosses the tag row on M5 and M6 with twice the width and spacing, and the
 port drives it alone, without a buffer. The root clock gates of the request path, the response path and the
 buffers, the TX data gate and its forwarding copy stand in a row beside the root. The clock step fails when
-any of them stands more than 20 um from the root. The idle gateway then stops almost
-all of its tree at these gates. The tree builder grows the branches below them with LVT buffers from BUFx4
-to BUFx24, routed on M5 and M6.
+any of them stands more than 20 um from the root. The other 84 clock gates that hang on ``core_clk`` itself
+(the race tracker's 64 entry gates, and the gates of the control and status groups of several units) stand
+in rows just below them. The idle gateway then stops almost all of its tree at these gates. The tree builder
+grows the branches with LVT buffers from BUFx4 to BUFx24, routed on M5 and M6. It balances each gated
+branch against the rest with buffers above its gate, so the tree from the root to these gates runs at idle.
 
-Every register sits behind two clock gates, a root gate and the gate of its own group. The RTL's clock gate
-wrapper holds the kit's RVT ICGx1, which costs about 30 ps at each gate and would take the tree over its
-insertion budget, so the clock step sizes every clock gate to ICGx3 LVT before it builds the tree.
+Most registers sit behind two clock gates, a root gate and the gate of their own group. The race tracker's
+entries and the groups whose gates hang on ``core_clk`` sit behind one. The RTL's clock gate wrapper holds
+the kit's RVT ICGx1, which costs about 30 ps at each gate and would take the tree over its insertion
+budget, so the clock step sizes every clock gate to ICGx3 LVT before it builds the tree.
 
 The SRAM clock pins join the register tree rather than a macro tree of their own, which would clock them
 well ahead of their registers. The clock step takes each SRAM's clock gate off the tree while the register
@@ -1223,12 +1226,27 @@ signals, so their density costs no routing.
      - 0.6 mW
      - 1.8 mW
 
-The cells are LVT, with SLVT allowed on at most 25% of cells. At least 85% of flops sit behind clock gates.
-The flops that cannot are the 264 capture registers, which must sample each cycle to find non-idle flits,
-the synchronizers, the reset synchronizers and the TX control register on the ungated leaf. With only idle
-flits arriving, standard-cell power including the clock tree must be at most 15% of full load. The project
-measures this ratio on the final netlist with the activity of the testbench's idle run and of the mix at the
-end of its workload run.
+Synthesis maps to LVT cells, with SLVT allowed on at most 25% of cells. Once a stage has repaired setup,
+the flow gives the slack that is left back as RVT cells, which leak about an eighth of their LVT twins and
+are about a quarter slower. The clock tree stage swaps every data-path cell whose paths keep 30 ps of setup
+slack at SS, ahead of hold repair, so that hold repair counts the slower paths. The routed ECO does the same
+with a margin of 25 ps ahead of its hold buffers. A twin has the same footprint and pins, so the swap moves
+no cell and no wire. A swapped cell whose output slew passes 250 ps returns to LVT. The clock tree and its
+gates, the cells that the RTL places, the cells that drive output ports and the cells that drive the TX
+lanes keep their cells, because the tree's insertion budget, the ports' slew limit and the TX window need
+their speed. XOR2 and XNOR2 do not become RVT, because the FF corner's RVT library gives them timing arcs
+that the SS library lacks. Hold repair uses the RVT delay cells HB1xp67 to HB4xp67, which give about 20%
+more delay than the LVT ones at FF.
+
+At least 85% of flops sit behind clock gates. The flops that cannot are the 264 capture registers, which
+must sample each cycle to find non-idle flits, the synchronizers, the reset synchronizers and the TX
+control register on the ungated leaf. With only idle flits arriving, standard-cell power including the
+clock tree must be at most 15% of full load, at the typical corner (TT, 0.7 V, 25 C) and at the hot slow
+corner (SS, 0.63 V, 100 C). The ratio keeps the accelerator's standby budget while the link idles, and
+leakage, about nine times larger at the hot slow corner than at TT, weighs most there. The project
+measures the ratio at both corners on the final netlist with the activity of the testbench's idle run and
+of the mix at the end of its workload run, and reports the power of the clock gates, clock buffers,
+register clock pins, registers, logic, hold buffers and port buffers apart.
 
 All flops but the first two of each reset synchronizer are mux-D scan flops. Sixteen chains are balanced in
 length, each stays within one clock tree, and none ends on a synchronizer's first stage. The chains are
@@ -1290,7 +1308,7 @@ limits. The project's own checks are the scripts named, in ``scripts/``.
      - 80 ps, 350 ps
      - ``check_clock_tree.py``
    * - idle power
-     - at most 15% of full load, clock tree included
+     - at most 15% of full load, clock tree included, at TT and at SS (0.63 V, 100 C)
      - ``check_idle_power.py``
    * - clock-gated flops
      - at least 85%

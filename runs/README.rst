@@ -202,6 +202,56 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 9,006
      - 52,334
+   * - 19
+     - ``f1ab0bc`` (run 17's flow), measured with the idle-power check of ``c6ac80c``
+     - GDS and ``check_idle_power``; instance report equal to run 17's
+     - as run 17
+     - 0
+     - as run 17
+     - 0
+     - not run
+     - 9,006
+     - 52,334
+   * - 20 to 24
+     - ``49c9536`` to ``029b71f``, one change a run
+     - GDS and ``check_idle_power``; run 20 also sign-off slack and electrical
+     - run 20: sign-off +31.0
+     - 0
+     - run 20: sign-off +7.0
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - 25
+     - ``42d8ff0``
+     - whole ``make signoff`` in a clean clone, SIGNOFF PASS; SS idle-power ratio missed
+     - +28.0 (sign-off +41.8)
+     - 0
+     - +10.0 (sign-off +8.8)
+     - 0
+     - 0
+     - 8,892
+     - 50,680
+   * - 26 to 29
+     - working trees between ``42d8ff0`` and ``a3004ea``, one change a run
+     - GDS, clock report, instance report and ``check_idle_power``
+     - see the record
+     - 0
+     - see the record
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - 30
+     - ``a3004ea``
+     - whole ``make signoff`` in a clean clone, SIGNOFF PASS; SDC readback failed (two rows at SS), SS idle-power ratio missed; not released
+     - +26.3 (sign-off +29.7)
+     - 0
+     - +10.0 (sign-off +7.3)
+     - 0
+     - 0
+     - 8,956
+     - 51,454
 
 Records:
 
@@ -222,6 +272,10 @@ Records:
   global routing and the TX launch delay, the hand-off SPEF with via resistance, and the
   register-to-register hold buffers traced and one attempt at them.
 - ``run18_release.rst``: the release run of tag ``v1.1``.
+- ``run19_31_power.rst``: release 1.2, power recovery: the power by group at TT and SS before and
+  after, threshold-voltage recovery, the hold buffers by class, the clock tree's idle power and the
+  attempts at the idle-power ratio at SS, the whole sign-off of the release layout and its release
+  run.
 
 Tracker depth
 -------------
