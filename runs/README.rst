@@ -252,6 +252,16 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 8,956
      - 51,454
+   * - 31
+     - ``5a036fd``, tag ``v1.2`` (flow of ``42d8ff0``)
+     - whole ``make signoff`` and ``make views`` from a clean clone, SIGNOFF PASS, release run; run 25's DEF byte for byte
+     - sign-off +41.8
+     - 0
+     - sign-off +8.8
+     - 0
+     - 0
+     - 8,892
+     - 50,680
 
 Records:
 

@@ -289,11 +289,14 @@ The hand-off SDC counts the ``core_clk`` port budgets from one register pin for 
 one nearest the mean at both; sign-off picks the pin nearest the mean at each corner alone
 (``u_lookup.g_update[1].g_slot[1].data[16]$_DFF_P_/CLK`` in func at SS, against the hand-off's
 ``u_snoop_if.snpreq_data[26]$_DFF_P_/CLK``). On run 30's tree their early arrivals at SS differ by
-up to 1.9 ps. A test of the hand-off SDC with sign-off's SS pins was started and stopped unfinished,
-because it ran in run 30's build folder at another thread count and began to rebuild the layout
-there; the project checks of run 30 that read the synthesized netlist (``check_reset_x`` on the
-netlist and the instance report) therefore ran on a netlist synthesized again at four threads, and
-are not counted here. Release 1.2 takes run 25's layout, whose readback rows lie within 0.3 ps of
+up to 1.9 ps. A readback of run 30's hand-off netlist and SPEF with the SDC edited to name
+sign-off's SS pins (``u_csr.g_counter[2].low[11]$_DFFE_PP_/CLK`` in shift) matched the SS rows
+exactly (func setup 29.7, hold 24.6; shift hold 28.0 ps) but read hold at FF 2.0 ps (func, 5.3
+against 7.3 ps) and 2.1 ps (shift, 7.0 against 9.1 ps) under sign-off: on that tree no single pin
+serves both corners. A first try of that test was started through ``make`` in run 30's build folder
+at four threads, which began to rebuild the layout there before it was stopped; the project checks
+of run 30 that read the synthesized netlist (``check_reset_x`` on the netlist and the instance
+report) then ran on a netlist synthesized again at four threads, and are not counted here. Release 1.2 takes run 25's layout, whose readback rows lie within 0.3 ps of
 sign-off, and the two flow commits of runs 26 to 30 are reverted (``50bb9ef``, ``9c22ba0``). Run 30's
 pictures show the chains below the gates in the middle of the core:
 
@@ -515,8 +518,9 @@ What failed or went unchecked
   runs 20 to 30; run 30 reached 15.2% and was not released. It stays in ``signoff/pending``.
   ``check_idle_power`` fails on it, so ``make signoff`` and ``make checks`` exit with an error on
   every run of this release.
-- Run 30's SDC readback failed (two rows of hold at SS, 1.6 and 1.9 ps from sign-off, limit 1.5 ps).
-  A hand-off SDC that names sign-off's reference pin at SS was not tried to the end.
+- Run 30's SDC readback failed (two rows of hold at SS, 1.6 and 1.9 ps from sign-off, limit 1.5 ps),
+  and naming sign-off's SS pins moved the miss to FF (2.0 and 2.1 ps). Hand-off constraints per
+  corner, or budgets that do not hang on one pin, were not tried.
 - Runs 20 to 24 ran in a session whose machine was replaced: their figures above are the ones
   written down then, and their build folders, area and cell counts are lost. Runs 26 to 29 ran in
   working trees without a commit of their own; the flow of each is described above, and the flow of
@@ -530,3 +534,76 @@ What failed or went unchecked
   without a change aimed at them alone; the attempts that the issue named at their cause (an RVT or
   smaller launching flop on such a pair, or gates placed so that pairs share more of the tree) were
   not made beyond the threshold-voltage recovery, which swaps the launching flops too.
+
+Run 31: the release run of v1.2
+-------------------------------
+
+Run 31 is the release run of tag ``v1.2``, commit ``5a036fd``, whose flow is ``42d8ff0``'s. It ran
+in a fresh clone beside the project, so the lock was compared (the limits and the testbench), with
+``build/`` a link to an empty cache folder and an empty home folder: ``make signoff THREADS=8`` and
+then ``make views THREADS=8``. ``SIGNOFF_ARGS`` was empty, so the record check compared the figures
+with ``runs/signoff.csv`` of run 25.
+
+The final DEF and every hand-off view but the SPEF are byte for byte run 25's; the SPEF differs only
+in its date line, and the GDS only in the date fields of its library and structure records (every
+other record equal, read record by record). ``images/run25_*.png`` show this layout.
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 389 s
+    PASS  drc          3 of 3 items passed, 2204 s
+    PASS  mutants      2 of 2 items passed, 2284 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS hfg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    files                 0 of 7 locked files are missing or changed
+    setup/func/SS         0.044151 ns (at least 0), u_lookup.l1_ahead_tag[25]$_DFF_P_/QN to u_lookup.l2_ways[0]$_DFF_P_/D
+    output_setup/func/SS  0.041843 ns (at least 0), u_tx_out.output_flit[252]$_DFF_P_/QN to tx_lane3_data[54]
+    hold/func/FF          0.008813 ns (at least 0), u_csr.ift_data[76]$_DFF_P_/QN to u_lookup.ev_tracker_hit$_DFF_P_/SI
+    hold/shift/FF         0.008813 ns (at least 0), u_csr.ift_data[76]$_DFF_P_/QN to u_lookup.ev_tracker_hit$_DFF_P_/SI
+    drop/VDD              1.3214 % (at most 2), 9.25 mV at u_fwd_table.g_table[1].u_sram.u_macro (84.427, 134.88)
+    drop/VSS              1.28 % (at most 2), 8.96 mV at u_fwd_table.g_table[1].u_sram.u_macro (84.427, 134.496)
+    lines                 99.839 % (at least 90), 1240 of 1242 covered
+    branches              99.538 % (at least 90), 431 of 433 covered
+    all                   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+    control               100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+    setup_slack_ns        0.041843, recorded as 0.041843 (within 0.0188)
+    hold_slack_ns         0.008813, recorded as 0.008813 (within 0.0188)
+    cell_area_um2         8892.2, recorded as 8892.2 (within 178)
+
+The SDC readback gave run 25's table (every row within 0.3 ps of sign-off, no warning, every driver
+annotated), and the Liberty readback passed at all three corners. The project checks gave run 25's
+figures:
+
+::
+
+    utilization_pct 52.56 (target 53.0, 52.5 to 53.5) PASS
+    clock_skew_ps_slow 60.2 (limit 80) PASS
+    clock_insertion_ps_slow 302.0 (limit 350) PASS
+    tx_centre_ps_slow -15.7 (worst lane, limit +-80) PASS
+    tx_centre_ps_fast -4.2 (worst lane, limit +-80) PASS
+    idle_power_ratio_pct 12.6 (standard cells with clock tree at TT (0.7 V, 25 C), limit 15) PASS
+    idle_power_ratio_slow_pct 15.8 (standard cells with clock tree at SS (0.63 V, 100 C), limit 15) FAIL
+    cell_power_mw_idle 1.205
+    cell_power_mw_workload 9.545
+    cell_leakage_mw_slow 0.3161
+    scan_chains_shifted 16 (of 16, each length and sequence as listed) PASS
+    gate_unknown_output_samples 0 (epoch initialized, limit 0) PASS
+    checks: failed: check-idle-power
+
+``make signoff`` therefore ended with status 2, and ``make views`` with 0. The instance report gave
+run 25's counts: 50,680 instances without fill and taps, 1,488 hold buffers, 59 of them register to
+register.
+
+``make test-checks`` on run 25's build, whose DEF this run equals, gave "16 failed as expected, 0 did
+not" (missing_def, outline_square, outline_low_utilization, slvt_heavy, ungated_flops,
+scan_chain_short, scan_chain_leaf_split, reset_x_lost_reset, gate_x_no_init, no_tree,
+late_leaves_clock_tree, late_leaves_rx_spread, late_leaves_tx_window, idle_as_workload,
+idle_all_lvt, readback_net_renamed).
+
+``.ci/run`` in a clean clone of ``5a036fd`` with an empty home folder gave "5 passed, 0 failed" in
+11 minutes.
+
+The whole run took 88 minutes: 5 minutes to GDS, 51 minutes of sign-off with the views, 11 of the
+readbacks and 21 of the project checks.

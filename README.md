@@ -11,8 +11,11 @@ instances after layout, fill and taps left out.
 <img src="runs/images/run25_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges and clock root (run 25)">
 
 **Status: SIGNOFF PASS, release 1.2, with one target missed.** The figures below come from the
-layout of commit `42d8ff0` (run 25, a whole `make signoff` in a clean clone). The release commit,
-tag `v1.2`, has `42d8ff0`'s flow; its release run is run 31. The sign-off command measures the rows
+layout of commit `42d8ff0` (run 25, a whole `make signoff` in a clean clone). Run 31, the release
+run of tag `v1.2` (commit `5a036fd`, whose flow is `42d8ff0`'s), rebuilt it from a clean checkout
+with an empty build and home folder: the same DEF byte for byte, SIGNOFF PASS with the record check,
+both readbacks passed, and every project check passed but the idle-power ratio at SS, with the same
+figures. The sign-off command measures the rows
 marked "sign-off"; the project's scripts in `scripts/` measure the rest on the same final layout. The
 idle-power ratio at SS, at most 15% asked, stays at 15.8% after the attempts of runs 20 to 30, so
 `check_idle_power` fails and `make signoff` and `make checks` exit with an error on it; it is listed
@@ -56,7 +59,7 @@ figures.
 
 ## Release 1.2
 
-The release is tag `v1.2`. The RTL is still the one frozen at `f82932c`, and the
+The release is tag `v1.2`, commit `5a036fd`. The RTL is still the one frozen at `f82932c`, and the
 testbench is the locked one. Release 1.2 recovers power in the flow on the 1.1 outline
 (163.242 x 228.69 um core, die 39,044 um2) with the 1.1 pin positions: the LEF and the pin table
 of run 25 equal byte for byte those rebuilt from `080b9fe`, so chip integration keeps the 1.1 LEF. The Liberty views change: their timing
@@ -197,8 +200,8 @@ command's early check of the placed design, and the floorplan and scan check.
 | `make model` | the Murphi protocol models (outside CI, about 20 minutes) |
 
 `build/` holds every product and is never committed. Make it a link to a cache folder if you like.
-A whole `make signoff` took 8 minutes to GDS and the views, 56 minutes of sign-off and 35 minutes
-of readbacks and checks at eight threads (run 25, with other runs beside it on a 15-core machine).
+A whole `make signoff` took 88 minutes at eight threads on a 15-core machine in run 31: 5 minutes
+to GDS, 51 of sign-off with the views, 11 of the readbacks and 21 of the project checks.
 
 ## Tools
 
