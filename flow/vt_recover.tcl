@@ -100,6 +100,61 @@ proc recover_vt {margin {slew_limit 250.0}} {
         puts [format "vt: reserve %d ps, %d cells swapped, %d returned, worst setup slack %.1f ps" $reserve \
             [llength $swapped] [llength $returned] [worst_slack max]]
     }
+
+    # An SLVT cell that cannot become RVT may still become LVT, which leaks about a sixth of it at
+    # SS (run 25: 797 SLVT cells leaked 0.072 mW at idle, a quarter of the standard cells'
+    # leakage). XOR2 and XNOR2 may: their LVT and SLVT libraries give them the same arcs at SS and FF.
+    set lowered 0
+    set raised 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] || [$inst isDoNotTouch] ||
+            [dict exists $kept [$inst getName]] || [dict exists $port_drivers [$inst getName]] || [is_clock_cell $inst]} {
+            continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_L]
+        set cell [sta::find_instance [$inst getName]]
+        if {$twin eq "NULL" || [cell_slack $cell] < $margin} {
+            continue
+        }
+        $inst swapMaster $twin
+        if {[cell_slack $cell] < $margin || [output_slew $cell] > $slew_limit} {
+            $inst swapMaster [$db findMaster $master]
+            incr raised
+        } else {
+            incr lowered
+        }
+    }
+    puts [format "vt: %d SLVT cells swapped to LVT, %d returned, worst setup slack %.1f ps" $lowered $raised \
+        [worst_slack max]]
+
+    # The TX lane registers, which the repair before made SLVT, go to LVT all together, so that
+    # the lane bits still leave alike, where the TX lanes keep the margin (run 25: 264 SLVT lane
+    # registers leaked 0.040 mW at idle at SS, against about 0.006 mW as LVT).
+    set lane_registers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $kept [$inst getName]] && [regexp {^(SDF.*)_ASAP7_75t_SL$} $master -> base] &&
+            ![$inst isDoNotTouch]} {
+            lappend lane_registers [list $inst $master [$db findMaster ${base}_ASAP7_75t_L]]
+        }
+    }
+    foreach entry $lane_registers {
+        lassign $entry inst master twin
+        $inst swapMaster $twin
+    }
+    set lane_slack [lane_slack]
+    if {$lane_slack < $margin} {
+        foreach entry $lane_registers {
+            lassign $entry inst master twin
+            $inst swapMaster [$db findMaster $master]
+        }
+        puts [format "vt: %d SLVT TX lane registers kept, the lanes would keep %.1f ps of setup slack" \
+            [llength $lane_registers] $lane_slack]
+    } else {
+        puts [format "vt: %d SLVT TX lane registers swapped to LVT, the lanes keep %.1f ps of setup slack" \
+            [llength $lane_registers] $lane_slack]
+    }
     puts "vt: after, [vt_counts]"
 }
 
@@ -108,6 +163,18 @@ proc cell_slack {cell} {
     set worst 1e6
     foreach pin [get_pins -of_objects $cell] {
         set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Return the worst setup slack at the TX lane pins.
+proc lane_slack {} {
+    set worst 1e6
+    foreach port [get_ports tx_lane*] {
+        set slack [get_property $port slack_max]
         if {[string is double -strict $slack] && $slack < $worst} {
             set worst $slack
         }
