@@ -542,6 +542,96 @@ cycle late would let both the forward and the writeback claim the line. The resu
 of L0 and joins the tag results in the decision in L2, which is why the tracker sits in the band beside the
 later lookup stages.
 
+Entry clock
+-----------
+
+The entries, the writeback counter and the count of entries in use are clocked through their own clock
+gates (each entry's load and flag gates, ``u_number_gate`` and ``u_used_gate``, 2 x ``TRACKER_ENTRIES`` + 2
+gates, 66 at 32 entries). They hang on ``entry_clk``, which a parent gate of their own,
+``u_race_tracker.u_root_gate``, takes from ``core_clk`` beside the root. The parent is not one of the request path's root gates, because ``wb_*`` allocates an entry at the
+edge that accepts the writeback, and the request path's enable does not see the port. The parent is
+enabled while any of these holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Term
+     - Why
+   * - ``core_rst``
+     - The synchronous reset needs a running clock.
+   * - ``wb_valid``
+     - An acceptance can allocate an entry and step the writeback counter and the count at the next edge.
+   * - any entry valid
+     - Acknowledgment, TX, report, reader and release events change a valid entry's flags.
+   * - the count stale
+     - The count of entries in use follows an allocation or a release one cycle later.
+
+Each child's enable is contained in these terms. The load gate opens on reset or allocation, the writeback
+counter's gate on reset or acceptance, and the count's gate on reset, acceptance, release or a stale count.
+An acceptance needs ``wb_valid``, and a release needs a valid entry. The flag gate of an entry opens on reset,
+allocation, or an event of that entry while it is valid, so an event that names a free entry does not clock
+it. No unit sends such an event, so this changes no behaviour and only keeps every child's enable inside its
+parent's. A WbAck is the one event that comes from outside: one that names a free entry is counted as an
+error and changes nothing, and from a core reset until the host's credit initialization every WbAck is
+ignored (Forecourt-HFG interface, section Resets). The link is in order, so a late WbAck for a writeback
+sent before the reset never reaches an entry allocated after it. An
+assertion in the RTL checks in every simulation that no child is enabled in a cycle in which the parent is
+not.
+
+With no writeback in flight (every entry free, the count settled) and ``wb_valid`` low, the parent stops,
+and with it the tree from the root to the tracker's gates and their own clock pins. The first writeback after an
+idle period needs no extra cycle. ``wb_valid`` opens the parent's latch in the cycle in which it is
+offered, so the edge that accepts the writeback reaches the entries. In ``shift`` the parent and its
+children are forced open by ``scan_en`` like every other gate.
+
+The parent's enable is checked against an early clock, because the parent stands beside the root. The
+east inputs' delays count from the mean clock arrival at the registers (section Pins), which is about 300 ps
+after the port at the slow corner, while the parent's clock pin is about 100 ps after it. ``wb_valid`` thus
+loses about 200 ps against a register input, and it is the one term from a port. The other terms leave
+registers (the entries' valid flags, the stale flag and the synchronized ``core_rst``) and pass an OR of
+about four levels.
+
+.. list-table:: Parent enable budget at the slow corner, from the ``core_clk`` port edge
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Time
+   * - clock period
+     - 941 ps
+   * - clock at the parent's pin
+     - + 100 ps
+   * - setup uncertainty (3%)
+     - - 28 ps
+   * - ICGx3 enable setup
+     - - 55 ps
+   * - required at the enable pin
+     - 958 ps
+   * - mean clock arrival at the registers, from which the east input delay counts
+     - 300 ps
+   * - ``wb_valid`` input delay
+     - 425 ps
+   * - port buffer and hold delay at the east port
+     - 80 ps
+   * - wire from the east edge to the centre, and the OR
+     - 70 ps
+   * - arrival from ``wb_valid``
+     - 875 ps
+   * - slack from ``wb_valid``
+     - 83 ps
+   * - arrival from the valid and stale flags (clock 320 ps, clock-to-output 60 ps, OR tree 80 ps, wire 40 ps)
+     - 500 ps
+   * - arrival from ``core_rst`` (clock 320 ps, clock-to-output 60 ps, reset buffers 200 ps, OR 20 ps)
+     - 600 ps
+
+The east inputs have a minimum input delay of 0, so the port's hold delay is sized for registers clocked up
+to about 40 ps after the mean at the fast corner, and at the slow corner it costs about twice as much. The
+parent's clock is 130 ps earlier than the mean at the fast corner, so its enable needs no hold delay of its
+own. A registered copy of ``wb_valid`` would be a cycle late for the acceptance edge, so the port term must
+stay combinational. With 83 ps of slack the path is the closest of the parent's. The layout must keep the
+parent's load on ``wb_valid`` ahead of any long buffer chain, and the sign-off report lists its slack.
+
 Buffers and memories
 ====================
 
@@ -814,8 +904,9 @@ Forecourt-HFG interface, section Resets.
    changes while the others hold. It clears the lane registers and stops writes into the elastic buffer. The
    write pointer is not cleared, and the storage words keep their clocks, so the core still reads all flits
    already written. Once the core side has drained the buffer it acknowledges through a synchronized
-   handshake, and the read and write pointers both return to zero in that exchange. The Gray pointers do not
-   jump. A flit presented while the RX side is in reset is ignored. Core state is kept.
+   handshake, and the read and write pointers both return to zero in that exchange. The core reads nothing
+   while its acknowledgment is high, and the RX side writes nothing until it has seen its own pointer at
+   zero, so each pointer jumps to zero only while the other side ignores it. A flit presented while the RX side is in reset is ignored. Core state is kept.
 
 ``core_rst_n``
    All transactions in flight at the gateway are lost, including writebacks that home has not yet
@@ -1045,16 +1136,18 @@ Clocking
 
 ``core_clk`` enters in the middle of the north edge and runs on a trunk to a root buffer (BUFx24, LVT) at
 the centre of the core. The trunk crosses the tag row on M5 and M6 with twice the width and spacing, and the
-port drives it alone, without a buffer. The root clock gates of the request path, the response path and the
-buffers, the TX data gate and its forwarding copy stand in a row beside the root. The clock step fails when
-any of them stands more than 20 um from the root. The other 84 clock gates that hang on ``core_clk`` itself
-(the race tracker's 64 entry gates, and the gates of the control and status groups of several units) stand
-in rows just below them. The idle gateway then stops almost all of its tree at these gates. The tree builder
+port drives it alone, without a buffer. The root clock gates of the request path, the response path, the
+buffers and the race tracker's entries, the TX data gate and its forwarding copy stand in a row beside the
+root. The clock step fails when any of them stands more than 20 um from the root. The other 18 clock gates
+that hang on ``core_clk`` itself (the gates of the control and status groups of several units) stand in rows
+just below them. The race tracker's 66 gates hang on its root gate and stand beside their registers,
+so the tree between the two levels stops while no writeback is in flight (section Entry clock). The idle
+gateway then stops almost all of its tree at these gates. The tree builder
 grows the branches with LVT buffers from BUFx4 to BUFx24, routed on M5 and M6. It balances each gated
 branch against the rest with buffers above its gate, so the tree from the root to these gates runs at idle.
 
-Most registers sit behind two clock gates, a root gate and the gate of their own group. The race tracker's
-entries and the groups whose gates hang on ``core_clk`` sit behind one. The RTL's clock gate wrapper holds
+Most registers sit behind two clock gates, a root gate and the gate of their own group, and so do the race
+tracker's entries. The groups whose gates hang on ``core_clk`` sit behind one. The RTL's clock gate wrapper holds
 the kit's RVT ICGx1, which costs about 30 ps at each gate and would take the tree over its insertion
 budget, so the clock step sizes every clock gate to ICGx3 LVT before it builds the tree.
 

@@ -491,12 +491,14 @@ module hfg
     .active     (tag_active)
   );
 
-  // Race tracker, its entries clocked from core_clk because wb_* allocates them at the acceptance edge
+  // Race tracker, its entries behind a root gate of their own that wb_valid opens, because wb_* allocates them
+  // at the acceptance edge
   hfg_race_tracker u_race_tracker (
     .clk                 (request_clk),
-    .entry_clk           (core_clk),
+    .core_clk            (core_clk),
     .rst                 (core_rst),
     .scan_en             (scan_en),
+    .offered             (wb_valid),
     .accept              (accept),
     .accept_line         (accept_line),
     .any_free            (any_free),

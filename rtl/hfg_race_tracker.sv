@@ -4,11 +4,12 @@ module hfg_race_tracker
   import hfg_pkg::*;
 (
   input  logic                       clk,
-  input  logic                       entry_clk,
+  input  logic                       core_clk,
   input  logic                       rst,
   input  logic                       scan_en,
 
   // Allocation at the edge that accepts a writeback
+  input  logic                       offered,
   input  logic                       accept,
   input  logic [LINE_BITS-1:0]       accept_line,
   output logic                       any_free,
@@ -74,6 +75,12 @@ module hfg_race_tracker
   logic [5:0]                                valid_count;
   logic                                      count_stale;
   logic                                      used_clk;
+  logic                                      root_enable;
+  logic                                      entry_clk;
+  logic [TRACKER_ENTRIES-1:0]                load_enable;
+  logic [TRACKER_ENTRIES-1:0]                flag_enable;
+  logic                                      number_enable;
+  logic                                      used_enable;
 
   // Find the lowest free entry, one-hot for the entries and encoded for the writeback slot
   assign free_search = lowest_one(64'(~valid));
@@ -112,9 +119,22 @@ module hfg_race_tracker
                                   && !report_pending[entry] && !hold_match[entry];
   end
 
-  // Update each entry on gated clocks taken straight from core_clk, because wb_* allocates at its acceptance edge.
-  // Allocation loads the line and number and sets valid, so the port's fan-out reaches gate enables and one
-  // data input an entry.
+  // Clock the entries, the number and the count through a root gate of their own beside the clock root. wb_*
+  // allocates an entry at the edge that accepts the writeback, so the port's own wb_valid opens this gate in the
+  // cycle in which a writeback is offered; valid entries and a stale count keep it open. Every child enable below
+  // lies inside these terms, which the assertion at the end checks.
+  assign root_enable = rst || offered || (valid != '0) || count_stale;
+
+  hfg_clock_gate u_root_gate (
+    .clk         (core_clk),
+    .enable      (root_enable),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  // Update each entry on its own gated clocks. Allocation loads the line and number and sets valid, so the
+  // port's fan-out reaches gate enables and one data input an entry. Events other than allocation clock an
+  // entry only while it is valid.
   for (genvar entry = 0; entry < TRACKER_ENTRIES; entry++) begin : g_entry
     logic                 allocate;
     logic                 sent_here;
@@ -137,9 +157,13 @@ module hfg_race_tracker
     assign add_here = reader_add[entry];
     assign remove_here = remove_pending[entry];
 
+    assign load_enable[entry] = rst || allocate;
+    assign flag_enable[entry] = rst || allocate || (entry_valid && (release_entry[entry] || ack_set[entry] || sent_here
+                                                                    || report_here || add_here || remove_here));
+
     hfg_clock_gate u_load_gate (
       .clk         (entry_clk),
-      .enable      (rst || allocate),
+      .enable      (load_enable[entry]),
       .test_enable (scan_en),
       .gated_clk   (load_clk)
     );
@@ -151,8 +175,7 @@ module hfg_race_tracker
 
     hfg_clock_gate u_flag_gate (
       .clk         (entry_clk),
-      .enable      (rst || allocate || release_entry[entry] || ack_set[entry] || sent_here || report_here || add_here
-                    || remove_here),
+      .enable      (flag_enable[entry]),
       .test_enable (scan_en),
       .gated_clk   (flag_clk)
     );
@@ -204,9 +227,11 @@ module hfg_race_tracker
   end
 
   // Number writebacks in acceptance order
+  assign number_enable = rst || accept;
+
   hfg_clock_gate u_number_gate (
     .clk         (entry_clk),
-    .enable      (rst || accept),
+    .enable      (number_enable),
     .test_enable (scan_en),
     .gated_clk   (number_clk)
   );
@@ -282,9 +307,11 @@ module hfg_race_tracker
     end
   end
 
+  assign used_enable = rst || accept || (release_entry != '0) || count_stale;
+
   hfg_clock_gate u_used_gate (
     .clk         (entry_clk),
-    .enable      (rst || accept || (release_entry != '0) || count_stale),
+    .enable      (used_enable),
     .test_enable (scan_en),
     .gated_clk   (used_clk)
   );
@@ -298,5 +325,10 @@ module hfg_race_tracker
       used        <= valid_count;
     end
   end
+
+  // Check that no child gate opens while the root gate is closed
+  assert property (@(posedge core_clk) disable iff ($isunknown(rst))
+                   ((load_enable != '0) || (flag_enable != '0) || number_enable || used_enable) |-> root_enable)
+    else $error("race tracker: a child clock gate is enabled while its root gate is not");
 
 endmodule

@@ -72,6 +72,16 @@ fi
 expect 1 reset_x_lost_reset $python scripts/check_reset_x.py --rtl-root "$work/reset_x_lost_reset" \
     --work "$work/reset_x_lost_reset/sim"
 
+# RTL whose race tracker root gate has lost a term of its enable
+rm -rf "$work/tracker_root_term" && mkdir -p "$work/tracker_root_term"
+cp -r rtl design.json "$work/tracker_root_term/"
+if ! patch -s -d "$work/tracker_root_term" -p1 < tests/cases/tracker_root_enable_term.patch; then
+    echo "test_checks: the root enable patch no longer applies to the RTL"
+    failed=$((failed + 1))
+fi
+expect 1 tracker_root_term $python scripts/check_tracker_gates.py --rtl-root "$work/tracker_root_term" \
+    --work "$work/tracker_root_term/sim"
+
 # final netlist with the epoch flop left uninitialized
 expect 1 gate_x_no_init $python scripts/check_gate_x.py --netlist "$netlist" --no-init --work "$work/gate_x_no_init"
 
