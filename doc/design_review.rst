@@ -8,7 +8,9 @@ review. Findings R14 to R19 come from a second review of the plan, and the speci
 them. Findings R20 to R22 are faults that the Murphi models found in the device and home rules. The fixes
 below are part of Forecourt-HFG specification and Forecourt-HFG interface. A finding stays open until the
 test or run that covers it has run and passed. Findings R23 to R25 come from a review of the two later
-changes below.
+changes below. Findings R26 to R32 come from a review of the race tracker's root clock gate (Forecourt-HFG
+specification, section Race tracker, Entry clock), made against the requirements and the change as written
+into the specification before its RTL, by a reviewer who had no part in the change.
 
 Two changes to the plan's pipeline were made later to meet the ``core_clk`` period, and were reviewed on their
 own with rule G1: the fourth lookup stage, with the tag compare in L1, and the register that stages decode's
@@ -232,3 +234,65 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
        ``no_fold``, ``no_l3_bypass``, ``select_misses_add``, ``no_merge``, ``build_on_own_row``,
        ``lower_candidate_passes``
      - closed: ``make -C model`` and ``make -C model faults`` on the model as committed
+   * - R26
+     - Entry 0's writeback has left on TX and home sends its WbAck. ``core_rst_n`` clears the entry, the device
+       writes back line B again after the sweep and B takes entry 0. The late WbAck then arrives, sets B's
+       acknowledged bit, and entry 0 is freed while B's writeback is still on its way to home, so a forward
+       and the writeback can both claim B.
+     - high as reported
+     - None needed in the design. Every WbAck is ignored from a core reset until the host's credit
+       initialization arrives (Forecourt-HFG interface, section Resets, step 3), and the in-order link delivers
+       any WbAck sent before the reset ahead of that initialization. The specification's section Entry clock
+       now states it.
+     - No bench run drives a WbAck across a core reset (the host model drops its pending WbAcks at the reset),
+       and the testbench is locked in release 1.3.
+     - open: no test
+   * - R27
+     - The RX reset returns both Gray pointers to zero. A pointer at 6 changes two bits on the way, so the other
+       side's synchronizer can read 1 or 7 for a cycle, and the core reads an old word again.
+     - high as reported
+     - No fault in the RTL: the core reads nothing while its flush acknowledgment is high, and the RX side
+       writes nothing until it has seen its own pointer at zero, so each pointer jumps only while the other
+       side ignores it. The specification's section Resets said only that the pointers do not jump, and now
+       says how.
+     - rx_reset
+     - closed: bench of ``6ab96b9``
+   * - R28
+     - The root gate's enable budget gives no arrival for ``core_rst``, which reaches its loads through the
+       reset buffer tree and is checked here against a clock about 200 ps earlier than at the registers.
+     - low
+     - The budget now has rows for ``core_rst`` (about 600 ps against 958 ps required) and for the valid and
+       stale flags.
+     - sign-off slack of the release run
+     - open until the release run
+   * - R29
+     - The budget's 150 ps for the east port's buffer and hold delay is not derived from the port's minimum
+       input delay. The east inputs count from the registers' mean clock arrival, so ``wb_valid`` reaches the
+       root gate about 200 ps later than the first budget assumed.
+     - medium
+     - The budget now counts from the mean arrival (300 ps at the slow corner), with 80 ps for the port
+       buffer and hold delay and 83 ps of slack from ``wb_valid``.
+     - sign-off slack of the release run
+     - open until the release run
+   * - R30
+     - The gate counts (66, 18, 84) hold only for 32 tracker entries, while ``TRACKER_ENTRIES`` may be 24 to 32.
+     - low
+     - The specification gives the tracker's gates as 2 x ``TRACKER_ENTRIES`` + 2 (66 at 32 entries).
+     - none needed (text)
+     - closed
+   * - R31
+     - The clock figures disagree slightly: the root gate's pin at 100 ps against 110 ps from the insertion
+       table, and the registers at 300 ps against 320 ps.
+     - note
+     - The budget takes 320 ps for the launching registers; 100 ps at the root gate is the layout's figure
+       (run 25: 101 ps at the root's output).
+     - sign-off slack of the release run
+     - open until the release run
+   * - R32
+     - The load gate opens on reset, so the address and number fields load during reset although they are
+       data behind a valid flag.
+     - note
+     - None: the fields have no reset logic, and the reset term costs one gate input an entry. It is kept so
+       that the fields never hold an unknown value after reset.
+     - none needed
+     - closed

@@ -548,7 +548,8 @@ Entry clock
 The entries, the writeback counter and the count of entries in use are clocked through their own clock
 gates (each entry's load and flag gates, ``u_number_gate`` and ``u_used_gate``, 2 x ``TRACKER_ENTRIES`` + 2
 gates, 66 at 32 entries). They hang on ``entry_clk``, which a parent gate of their own,
-``u_race_tracker.u_root_gate``, takes from ``core_clk`` beside the root. The parent is not one of the request path's root gates, because ``wb_*`` allocates an entry at the
+``u_race_tracker.u_root_gate``, takes from ``core_clk`` beside the root. The parent is not one of the
+request path's root gates, because ``wb_*`` allocates an entry at the
 edge that accepts the writeback, and the request path's enable does not see the port. The parent is
 enabled while any of these holds:
 
@@ -1098,6 +1099,20 @@ test, and its commit names that reason.
      - 164.862 x 230.85 um (38,058 um2), 53.0% used
    * - die
      - 169.182 x 235.17 um (39,787 um2)
+
+One RTL change has been made since the freeze. It is listed with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Commit
+     - Change and reason
+   * - ``6ab96b9``
+     - The race tracker's 66 clock gates hang on a root gate of their own (section Race tracker, Entry clock).
+       The reason is the power breakdown of run 25 (release 1.2): with only idle flits arriving, standard-cell
+       power at SS was 15.8% of full load against the 15% limit, and the tree from the root to the 84 gates on
+       ``core_clk`` itself, 66 of them the tracker's, took 0.295 mW of the 1.255 mW left at idle.
 
 The hold closure after the freeze (run 13) kept the RTL and the outline and changed the layout. Its
 hold buffers fell from 10,604 to 3,506, the cells after layout to 52,705 and the standard-cell area to
