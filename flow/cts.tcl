@@ -178,13 +178,18 @@ dict for {gate net} $sram_gates {
     [$gate findITerm CLK] disconnect
 }
 
-# Put the root buffer at the core centre. The trunk from the north pin crosses the tag row on
-# M5 with double width and spacing, and needs no buffer because the port drives it alone.
+# Put the root buffer at the core centre. The trunk from the north pin needs no buffer, because
+# the port drives it alone.
 set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $core_clk_net -buffer_name clock_root -net_name clock_root]
 set root [$block findInst [get_full_name $root]]
 place_near $root $core_x $core_y
 set_dont_touch [get_cells [get_full_name $root]]
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+
+# Route both trunks on M5 and M6 at the least width with twice the spacing. Twice the least width is
+# not in those layers' width tables, and the router then wrote the whole trunk at the least width
+# as taper, without the spacing. The next legal width (0.12 um on M5) kept the rule but added 19 ps
+# of insertion at SS, because the port's driver, not the wire, limits the trunk.
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
 assign_ndr -ndr clock_trunk -net core_clk
 assign_ndr -ndr clock_trunk -net cfg_clk
 

@@ -44,6 +44,10 @@ expect 1 outline_low_utilization $python scripts/check_outline.py --def tests/ca
 expect 1 slvt_heavy $python scripts/check_slvt.py --netlist tests/cases/slvt_heavy.v
 expect 1 ungated_flops $python scripts/check_clock_gating.py --netlist tests/cases/ungated_flops.v
 
+# clock trunks at an illegal rule width, routed as taper and partly on M7
+expect 1 clock_trunk_taper $python scripts/check_clock_trunk.py --def tests/cases/clock_trunk_taper.def \
+    --lef "${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lef/asap7_tech_1x_201209.lef"
+
 # scan chain list one flop short of the netlist
 if [ -f "$chains" ]; then
     awk -f tests/cases/scan_chain_short.awk "$chains" "$chains" > "$work/short.chains"
