@@ -1342,13 +1342,52 @@ with a margin of 25 ps ahead of its hold buffers. A twin has the same footprint 
 no cell and no wire. A swapped cell whose output slew passes 250 ps returns to LVT. The clock tree and its
 gates, the cells that the RTL places, the cells that drive output ports and the cells that drive the TX
 lanes keep their cells, because the tree's insertion budget, the ports' slew limit and the TX window need
-their speed. XOR2 and XNOR2 do not become RVT, because the FF corner's RVT library gives them timing arcs
-that the SS library lacks. Hold repair uses the RVT delay cells HB1xp67 to HB4xp67, which give about 20%
+their speed. XOR2 and XNOR2 do not become RVT. The FF corner's RVT library gives each of their inputs an
+unconditional non-unate arc besides the two conditional arcs that the SS library has, and its tables are the
+faster of the two. The flow times both corners in one session, whose timing graph comes from the SS library,
+so it drops those arcs at FF (with a warning for each) and reads up to 10 ps more hold slack there than a
+session with the FF library alone, which is how sign-off times each corner. The flow's hold margin is smaller
+than that, so a swapped cell could pass the flow and miss hold in sign-off. By an estimate from the cells'
+LVT and RVT leakage, the swap would save about 0.026 mW at SS. Hold repair uses the RVT delay cells HB1xp67 to HB4xp67, which give about 20%
 more delay than the LVT ones at FF.
 
 At least 85% of flops sit behind clock gates. The flops that cannot are the 264 capture registers, which
 must sample each cycle to find non-idle flits, the synchronizers, the reset synchronizers and the TX
-control register on the ungated leaf. With only idle flits arriving, standard-cell power including the
+control register on the ungated leaf. On ``core_clk`` that leaves 14 registers without a gate: the four
+stages of the core reset synchronizer, which must see free-running edges to release, and the 10
+synchronizer flops of the elastic buffer's write pointer and flush request, which must sample every cycle.
+Two groups of control registers that once ran ungated on ``core_clk`` hold still while the link idles, and
+each has a gate of its own on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 35 30
+
+   * - Group
+     - Flops
+     - Gate enable
+     - Why the registers hold when it is low
+   * - read side of the elastic buffer (``read_pointer``, ``read_gray``, ``output_valid``, ``flush_ack``,
+       ``flushed``, ``discarding``, ``discard_target``), gate ``u_rx_elastic.u_read_gate``
+     - 16
+     - ``core_rst``, ``buffer_filled`` (the Gray read pointer differs from the synchronized Gray write
+       pointer), ``output_valid``, the synchronized flush request, ``flush_ack``, ``flushed`` or ``discarding``
+     - The pointer steps only on a load or a discard step, is zeroed only in the flush exchange, and every
+       flag's next value is its present one.
+   * - clear and error state of the control registers (``counter_clear_seen``, ``error_clear_seen``,
+       ``error_flags``, ``ift_valid``), gate ``u_csr.u_status_gate``
+     - 16
+     - either reset, a counter or error clear pulse or its seen copy, a new error, or an in-flight table read
+       starting or done
+     - The seen copies follow the clear pulses, the flags change only on a new error, a clear or either reset,
+       and ``ift_valid`` only on a read or ``cfg_rst``.
+
+These gates take their enables from logic of ``core_clk`` and ``cfg_clk`` (synchronous 1:2), never from a
+synchronizer's first stage or a port. The error set pulses are the deepest term. They come from registered
+error counts through an OR at the top, and the gate beside the root checks them about 200 ps earlier than
+the flags' own D pins did. Idle flits are not written into the elastic buffer, so with the link up and
+sending only idle flits both gates stay closed. While ``rx_rst_n`` is held with ``rx_fclk`` stopped, the
+flush request stays high and the read gate stays open. With only idle flits arriving, standard-cell power including the
 clock tree must be at most 15% of full load, at the typical corner (TT, 0.7 V, 25 C) and at the hot slow
 corner (SS, 0.63 V, 100 C). The ratio keeps the accelerator's standby budget while the link idles, and
 leakage, about nine times larger at the hot slow corner than at TT, weighs most there. The project
