@@ -53,3 +53,35 @@ checks:
 # Show that each check fails on its bad input.
 test-checks:
 	scripts/test_checks.sh $(CHECK_DEF) $(CHECK_NETLIST)
+
+# Bad inputs of the hand-off constraint readback: a port that matches nothing, and the fast corner's
+# functional file with the slow corner's reference pins, which must miss sign-off by more than the
+# readback limit (hold at FF read 2.8 ps under sign-off on run 25 and 2.0 ps on run 30). The cases
+# read the hand-off views as they stand (make -o), so that a case never starts the layout flow.
+READBACK_CASES := $(dir $(BUILD))checks/tests/readback
+readback_case = $(MAKE) --no-print-directory -s $(foreach view,$(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEW_SDCS),-o $(view)) \
+	READBACK=$(READBACK_CASES)/$(1) READBACK_SDC=$(2) $(READBACK_CASES)/$(1)/$(3).result
+
+.PHONY: test-readback
+test-checks: test-readback
+test-readback: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_func_slow.sdc $(VIEWS)/hfg_func_fast.sdc
+	@rm -rf $(READBACK_CASES) && mkdir -p $(READBACK_CASES)
+	@echo "test_checks: readback_unmatched_port"
+	@if $(call readback_case,unmatched_port,tests/cases/readback_unmatched_port.sdc,func_slow) > $(READBACK_CASES)/unmatched_port.log 2>&1; then \
+		echo "test_checks: readback_unmatched_port passed, expected a failure"; exit 1; fi
+	@grep -q "snpreq_rdy.*not found" $(READBACK_CASES)/unmatched_port.log \
+		|| { echo "test_checks: readback_unmatched_port failed for another reason, see $(READBACK_CASES)/unmatched_port.log"; exit 1; }
+	@echo "test_checks: readback_unmatched_port failed as expected"
+	@echo "test_checks: readback_other_corner_pin"
+	@awk -f tests/cases/readback_other_corner_pin.awk $(VIEWS)/hfg_func_slow.sdc $(VIEWS)/hfg_func_fast.sdc \
+		> $(READBACK_CASES)/other_corner_pin.sdc
+	@$(call readback_case,other_corner_pin,$(READBACK_CASES)/other_corner_pin.sdc,func_fast) > $(READBACK_CASES)/other_corner_pin.log 2>&1 \
+		|| { echo "test_checks: readback_other_corner_pin did not read back, see $(READBACK_CASES)/other_corner_pin.log"; exit 1; }
+	@if python3 flow/sdc_readback.py report --signoff $(SIGNOFF_REPORT) --layout $(BUILD)/11_final.def \
+			--constraints $(FUNC_SDC) $(SHIFT_SDC) --limit $(READBACK_LIMIT_PS) --out $(READBACK_CASES)/other_corner_pin.rpt \
+			$(READBACK_CASES)/other_corner_pin/func_fast.result >> $(READBACK_CASES)/other_corner_pin.log 2>&1; then \
+		echo "test_checks: readback_other_corner_pin passed, expected a failure"; exit 1; fi
+	@grep -E '^func +fast +(setup|hold) +[-0-9]' $(READBACK_CASES)/other_corner_pin.rpt | sed 's/^/    /'
+	@grep -q "differ from sign-off by more than" $(READBACK_CASES)/other_corner_pin.rpt \
+		|| { echo "test_checks: readback_other_corner_pin failed for another reason, see $(READBACK_CASES)/other_corner_pin.log"; exit 1; }
+	@echo "test_checks: readback_other_corner_pin failed as expected"
