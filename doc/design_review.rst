@@ -12,7 +12,8 @@ changes below. Findings R26 to R32 come from a review of the race tracker's root
 specification, section Race tracker, Entry clock), made against the requirements and the change as written
 into the specification before its RTL, by a reviewer who had no part in the change. Findings R33 to R37 come
 from a review, made the same way, of the clock gates for two groups of ungated control registers (section
-Power and test).
+Power and test). That change was built in run 34 and taken out again for release 1.3, so findings R33 to
+R37 apply to it when it returns.
 
 Two changes to the plan's pipeline were made later to meet the ``core_clk`` period, and were reviewed on their
 own with rule G1: the fourth lookup stage, with the tag compare in L1, and the register that stages decode's
@@ -303,10 +304,9 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
        gate beside the root they are checked about 200 ps earlier than at the flags' D pins, so an error path
        that used 660 to 890 ps of the cycle would fail at SS.
      - medium
-     - The specification says that the enables come from logic of ``core_clk`` and ``cfg_clk`` and names the
-       error set pulses as the deepest term. Their slack at the gate is read in sign-off.
-     - sign-off slack of the release run
-     - open until the release run
+     - The error set pulses are named as the deepest term. Their slack at the gate is to be read in sign-off.
+     - sign-off slack of a layout with the change
+     - open: the change is taken out
    * - R34
      - "The read pointer differs from the synchronized write pointer" can be built as a compare of the binary
        read pointer with the Gray write pointer. At read pointer 2 and write pointer 3 (Gray 0011 and 0010)
@@ -314,21 +314,21 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - medium
      - The table names ``buffer_filled``, the compare of the two Gray pointers, which is what the RTL uses.
      - workload, races, rx_reset, core_reset, core_reset_stopped
-     - closed: bench of the change
+     - closed: bench of ``519de77``
    * - R35
      - The 32 registers leave the leaves they shared with the synchronizers' last stages, so the paths between
        them lose common clock path, and short paths from the synchronized pointers may need hold buffers.
      - note
      - None. The hold buffers are counted by class in the instance report.
-     - instance report of the release run
-     - open until the release run
+     - instance report of a layout with the change
+     - open: the change is taken out
    * - R36
      - With ``rx_rst_n`` held and ``rx_fclk`` stopped mid-handshake, the flush request stays high and the read
        gate never closes.
      - note
-     - The specification says so. The idle-power target assumes the link up and sending idle flits.
+     - To be stated with the change: the idle-power target assumes the link up and sending idle flits.
      - none needed (text)
-     - closed
+     - open: the change is taken out
    * - R37
      - The table's reasons leave out the resets, which also change the flags and ``ift_valid``; the enable
        holds both resets.
@@ -336,3 +336,11 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - The table names the resets.
      - none needed (text)
      - closed
+   * - R38
+     - The comment in the elastic buffer says that writes resume inside ``rx_rst`` once the pointer is zero,
+       but ``write_allowed`` holds writes off until ``rx_rst`` ends.
+     - note
+     - The RTL is right and the comment is wrong. The comment is mended with the next RTL change, so that
+       release 1.3 keeps the netlist of its layout.
+     - rx_reset
+     - open: comment only

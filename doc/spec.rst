@@ -1100,7 +1100,8 @@ test, and its commit names that reason.
    * - die
      - 169.182 x 235.17 um (39,787 um2)
 
-One RTL change has been made since the freeze. It is listed with its reason.
+Two RTL changes have been made since the freeze, and one of them was taken out again. They are listed with
+their reasons.
 
 .. list-table::
    :header-rows: 1
@@ -1113,6 +1114,11 @@ One RTL change has been made since the freeze. It is listed with its reason.
        The reason is the power breakdown of run 25 (release 1.2): with only idle flits arriving, standard-cell
        power at SS was 15.8% of full load against the 15% limit, and the tree from the root to the 84 gates on
        ``core_clk`` itself, 66 of them the tracker's, took 0.295 mW of the 1.255 mW left at idle.
+   * - ``519de77``, taken out in ``{REVERT}``
+     - Clock gates for the elastic buffer's read side and the control registers' clear and error state
+       (section Power and test). The reason was the trace of run 25's idle activity, in which 46 registers on
+       ``core_clk`` had no gate and none of them toggled. Run 34 built it and missed the TX window at global
+       routing, so release 1.3 leaves these registers ungated.
 
 The hold closure after the freeze (run 13) kept the RTL and the outline and changed the layout. Its
 hold buffers fell from 10,604 to 3,506, the cells after layout to 52,705 and the standard-cell area to
@@ -1353,11 +1359,11 @@ more delay than the LVT ones at FF.
 
 At least 85% of flops sit behind clock gates. The flops that cannot are the 264 capture registers, which
 must sample each cycle to find non-idle flits, the synchronizers, the reset synchronizers and the TX
-control register on the ungated leaf. On ``core_clk`` that leaves 14 registers without a gate: the four
-stages of the core reset synchronizer, which must see free-running edges to release, and the 10
-synchronizer flops of the elastic buffer's write pointer and flush request, which must sample every cycle.
-Two groups of control registers that once ran ungated on ``core_clk`` hold still while the link idles, and
-each has a gate of its own on ``core_clk``:
+control register on the ungated leaf. On ``core_clk`` 46 registers have no gate. Fourteen of them cannot
+have one: the four stages of the core reset synchronizer, which must see free-running edges to release, and
+the 10 synchronizer flops of the elastic buffer's write pointer and flush request, which must sample every
+cycle. The other 32 hold still while the link idles and could each group take a gate of its own on
+``core_clk``:
 
 .. list-table::
    :header-rows: 1
@@ -1365,29 +1371,29 @@ each has a gate of its own on ``core_clk``:
 
    * - Group
      - Flops
-     - Gate enable
+     - Gate enable that would serve
      - Why the registers hold when it is low
    * - read side of the elastic buffer (``read_pointer``, ``read_gray``, ``output_valid``, ``flush_ack``,
-       ``flushed``, ``discarding``, ``discard_target``), gate ``u_rx_elastic.u_read_gate``
+       ``flushed``, ``discarding``, ``discard_target``)
      - 16
      - ``core_rst``, ``buffer_filled`` (the Gray read pointer differs from the synchronized Gray write
        pointer), ``output_valid``, the synchronized flush request, ``flush_ack``, ``flushed`` or ``discarding``
      - The pointer steps only on a load or a discard step, is zeroed only in the flush exchange, and every
        flag's next value is its present one.
    * - clear and error state of the control registers (``counter_clear_seen``, ``error_clear_seen``,
-       ``error_flags``, ``ift_valid``), gate ``u_csr.u_status_gate``
+       ``error_flags``, ``ift_valid``)
      - 16
      - either reset, a counter or error clear pulse or its seen copy, a new error, or an in-flight table read
        starting or done
      - The seen copies follow the clear pulses, the flags change only on a new error, a clear or either reset,
        and ``ift_valid`` only on a read or ``cfg_rst``.
 
-These gates take their enables from logic of ``core_clk`` and ``cfg_clk`` (synchronous 1:2), never from a
-synchronizer's first stage or a port. The error set pulses are the deepest term. They come from registered
-error counts through an OR at the top, and the gate beside the root checks them about 200 ps earlier than
-the flags' own D pins did. Idle flits are not written into the elastic buffer, so with the link up and
-sending only idle flits both gates stay closed. While ``rx_rst_n`` is held with ``rx_fclk`` stopped, the
-flush request stays high and the read gate stays open. With only idle flits arriving, standard-cell power including the
+Release 1.3 leaves them ungated. Their clock pins take about 0.033 mW at SS (run 25), against an idle
+ratio that the race tracker's root gate brings to about 14.3% at SS. Run 34 built the two gates (commit
+``519de77``): the clock tree builder then grew the root's tree by one level, so ``core_clk``'s insertion
+at the clock tree stage rose from 315.9 to 334.8 ps, the skew over registers and SRAMs reached 80.4 ps
+against the limit of 80, and the TX lanes missed their window by 24.9 ps at global routing, which stopped
+the run. The change was taken out again for the release. With only idle flits arriving, standard-cell power including the
 clock tree must be at most 15% of full load, at the typical corner (TT, 0.7 V, 25 C) and at the hot slow
 corner (SS, 0.63 V, 100 C). The ratio keeps the accelerator's standby budget while the link idles, and
 leakage, about nine times larger at the hot slow corner than at TT, weighs most there. The project

@@ -107,8 +107,6 @@ module hfg_csr (
   logic [4:0]  error_clear_first;
   logic [4:0]  error_flags;
   logic        ift_clk;
-  logic        status_enable;
-  logic        status_clk;
   logic [83:0] ift_data;
   logic        ift_valid;
 
@@ -271,19 +269,8 @@ module hfg_csr (
     end
   end
 
-  // Clock the clear and error state only while a clear, an error, a reset or an in-flight table read is under way
-  assign status_enable = statistics_reset || (counter_clear != '0) || (counter_clear_seen != '0) || (error_clear != '0)
-                         || (error_clear_seen != '0) || (err_set != '0) || ift_read_start || ift_read_done;
-
-  hfg_clock_gate u_status_gate (
-    .clk         (core_clk),
-    .enable      (status_enable),
-    .test_enable (scan_en),
-    .gated_clk   (status_clk)
-  );
-
   // Act on the first core cycle of each clear pulse, so that an event in the second one is kept
-  always_ff @(posedge status_clk) begin
+  always_ff @(posedge core_clk) begin
     counter_clear_seen <= counter_clear;
     error_clear_seen   <= error_clear;
   end
@@ -354,7 +341,7 @@ module hfg_csr (
   end
 
   // Hold error flags until cleared, a new error winning over the clear
-  always_ff @(posedge status_clk) begin
+  always_ff @(posedge core_clk) begin
     if (statistics_reset) begin
       error_flags <= '0;
     end else begin
@@ -378,7 +365,7 @@ module hfg_csr (
     end
   end
 
-  always_ff @(posedge status_clk) begin
+  always_ff @(posedge core_clk) begin
     if (cfg_rst) begin
       ift_valid <= 1'b0;
     end else if (ift_read_done && !core_rst) begin

@@ -44,8 +44,6 @@ module hfg_rx_elastic (
   logic         drain_done;
   logic         ack_rise;
   logic         discard_step;
-  logic         read_enable;
-  logic         read_clk;
   logic         load;
   logic         output_clk;
   logic         output_valid;
@@ -55,8 +53,8 @@ module hfg_rx_elastic (
   // flush_request rises on the second cycle of rx_rst, once any earlier flush_ack has fallen. The core reads until
   // the buffer is empty (or at once after core_rst has discarded it), then raises flush_ack with its read pointer at
   // zero. The write side zeroes its pointer on flush_ack and drops flush_request two edges later, so the core never
-  // takes the old write pointer for a new one, and the core drops flush_ack when the request falls. The pointer is
-  // zero inside rx_rst when the reset lasts long enough, and writes resume once rx_rst ends.
+  // takes the old write pointer for a new one, and the core drops flush_ack when the request falls. Writes resume
+  // as soon as the pointer is zero, which is inside rx_rst when the reset lasts long enough.
 
   // Check for room one lap ahead
   assign write_full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
@@ -143,19 +141,7 @@ module hfg_rx_elastic (
     end
   end
 
-  // Clock the read side only while a flit waits, the head is held, or a reset or flush is in progress. With all of
-  // these low every register below would load its present value.
-  assign read_enable = core_rst || buffer_filled || output_valid || flush_request_synced || flush_ack || flushed
-                       || discarding;
-
-  hfg_clock_gate u_read_gate (
-    .clk         (core_clk),
-    .enable      (read_enable),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge core_clk) begin
     read_pointer <= read_pointer_next;
     read_gray    <= read_pointer_next ^ (read_pointer_next >> 1);
     flush_ack    <= !core_rst && flush_request_synced && (flush_ack || flushed || drain_done);
@@ -184,7 +170,7 @@ module hfg_rx_elastic (
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       output_valid <= 1'b0;
     end else if (load) begin
