@@ -1114,7 +1114,7 @@ their reasons.
        The reason is the power breakdown of run 25 (release 1.2): with only idle flits arriving, standard-cell
        power at SS was 15.8% of full load against the 15% limit, and the tree from the root to the 84 gates on
        ``core_clk`` itself, 66 of them the tracker's, took 0.295 mW of the 1.255 mW left at idle.
-   * - ``519de77``, taken out in ``{REVERT}``
+   * - ``519de77``, taken out in ``69d8f9c``
      - Clock gates for the elastic buffer's read side and the control registers' clear and error state
        (section Power and test). The reason was the trace of run 25's idle activity, in which 46 registers on
        ``core_clk`` had no gate and none of them toggled. Run 34 built it and missed the TX window at global
