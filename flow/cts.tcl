@@ -506,9 +506,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 
-# Put a buffer back on any port whose buffer setup repair took out (snpreq_ready in run 33), since
-# sign-off wants one between each port and its logic. Ports that keep their buffer get no second one.
-buffer_ports -inputs -outputs
+# Put a buffer back on any input port whose buffer setup repair took out (snpreq_ready in run 33),
+# since sign-off wants one between each port and its logic. Inputs that keep their buffer get no
+# second one. Outputs are left alone, because the command buffers 141 of them again at every call.
+buffer_ports -inputs
 
 # Give the setup slack beyond a margin back as RVT cells before hold repair, so that hold repair
 # counts the slower data paths.

@@ -21,7 +21,7 @@ set hold_cells [get_cells -hierarchical -filter "ref_name =~ HB*xp67_ASAP7_75t_*
 set_dont_touch $hold_cells
 repair_design
 repair_timing -setup -setup_margin 5
-buffer_ports -inputs -outputs
+buffer_ports -inputs
 set hold_buffers [get_lib_cells */HB*xp67_ASAP7_75t_$hold_cell_vt]
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 0 -max_buffer_percent 40 {*}$::env(GRT_HOLD_ARGS)
