@@ -139,8 +139,10 @@ hand-off constraints state this.
 Constraints
 ===========
 
-``make views`` writes the hand-off constraints into ``build/hfg/views``, one file for each mode
-(``hfg_func.sdc`` and ``hfg_shift.sdc``). The block's own constraints in ``constraints/`` compute the clock
+``make views`` writes the hand-off constraints into ``build/hfg/views``, one file for each mode and corner
+(``hfg_func_slow.sdc``, ``hfg_func_fast.sdc``, ``hfg_shift_slow.sdc`` and ``hfg_shift_fast.sdc``). Read the
+slow files with the SS libraries and the fast files with the FF libraries, one corner in each timer session,
+and never a file at the other corner. The block's own constraints in ``constraints/`` compute the clock
 arrival for the port budgets during the flow, with a procedure of the sign-off command's installation. The
 hand-off files are written from them on the final layout in plain SDC. They hold the clocks, the generated
 clock ``tx_fclk``, the uncertainty, derates, case analysis, drivers and loads, the port delays and every
@@ -148,20 +150,20 @@ exception with its reason. The clocks are propagated, so you read the files with
 SPEF. Times are in ps and loads in fF, as ``set_units`` states at the top of each file.
 
 Each budget that counts from the mean clock arrival names the clock pin of one register with
-``-reference_pin``. The flow picks the register whose arrival is nearest the mean insertion of its clock at
-both the slow and the fast corner, and a comment above the delays gives the mean and that pin's arrival at
-each corner. A fixed input or output delay would be right at one corner only, because the insertion at the
-fast corner is much shorter than at the slow one. If your timer does not take ``-reference_pin``, add the
-pin's arrival to these delays in one file for each corner.
+``-reference_pin``. Each file names the register whose arrival is nearest the mean insertion of its clock at
+that file's corner, as the sign-off command picks it, and a comment above the delays gives the mean and that
+pin's arrival. The pin differs between the corners, and hold moved by up to 1.9 ps between pins near the
+mean (runs 25 and 30), so a file read at the other corner can miss the block's own figures by 2 to 9 ps. If
+your timer does not take ``-reference_pin``, add the pin's arrival from the file's comment to its delays.
 
 Read the kit's sequential libraries without the condition ``(ENA) + (!ENA * SE)`` on the falling clock arc
 of the clock gates, as the block was timed. With the condition, the timer passes no rising clock edge
 through a gate whose enable is held high. The registers behind the forwarding gate of ``tx_fclk`` then lose
 their checks, and in ``shift`` so do the registers behind every gate. The timing views are written from
-``timing_func.sdc``, which is ``hfg_func.sdc`` without ``set_driving_cell`` and is not handed off.
+``timing_func.sdc``, which is ``hfg_func_slow.sdc`` without ``set_driving_cell`` and is not handed off. The
+timing model sets port delays of its own, so that file serves the typical and fast views too.
 
-``make sdc-readback`` reads each file back in a new timer session for each mode and each of the slow and
-fast corners, with the hand-off netlist, the hand-off SPEF and the kit's libraries. Each session first
+``make sdc-readback`` reads each file back in a new timer session at its own corner, with the hand-off netlist, the hand-off SPEF and the kit's libraries. Each session first
 reports the parasitic annotation of the netlist, and the step fails on any driver that the SPEF leaves
 without parasitics or with parasitics that miss some of its loads. It also fails on any warning once the
 constraints are being read, such as an object that matches nothing, and on a line that the timer cannot
@@ -169,17 +171,16 @@ read. It writes the worst setup and hold slack of each mode and corner into
 ``build/hfg/views/sdc_readback.rpt``, beside the sign-off command's figures from
 ``build/hfg/signoff/report.json``, with the annotation figures of each session. A row is marked "not
 compared" where that report is missing or was made from another layout or other constraints. The step
-fails when a row is not compared or when a figure differs from sign-off's by more than 1.5 ps. ``make
+fails when a row is not compared or when a figure differs from sign-off's by more than 1.0 ps. ``make
 signoff`` runs it after the sign-off command.
 
 The hand-off SPEF is extracted with via resistance, as the sign-off command extracts its own, so you can
-time the block flat on it and read sign-off's figures. On the same paths the readback of release 1.1
-(run 17) gave sign-off's slacks to 0.1 ps. One row differs by 1.1 ps, hold in ``func`` at the slow corner,
-because the hand-off SDC counts the ``core_clk`` budgets from one register pin at both corners, while the
-sign-off command picks the pin nearest the mean arrival at each corner alone, and the two pins' early
-arrivals differ. The east inputs' hold at the slow corner then reads 21.0 ps against sign-off's 22.1 ps. Release 1.0's SPEF left via resistance out and read
-hold 3.2 ps better than sign-off on the 512-bit line paths between the snoop interface and the forward
-buffer. Take the 1.1 SPEF with the 1.1 netlist and layout.
+time the block flat on it and read sign-off's figures. With one file for each corner, every row of the
+readback agreed with sign-off within 0.05 ps on the layouts of runs 25 and 30. Releases 1.1 and 1.2 handed
+off one file for each mode, whose single reference pin left one row 1.1 ps (run 17) and two rows up to
+1.9 ps (run 30) from sign-off. Release 1.0's SPEF left via resistance out and read hold 3.2 ps better than
+sign-off on the 512-bit line paths between the snoop interface and the forward buffer. Take each release's
+SPEF with its own netlist and layout.
 
 Device and host rules
 =====================
@@ -268,8 +269,9 @@ The Makefile builds the views from a clean checkout. None of them is committed.
        extraction rules, so the one file serves every corner. Every net of the netlist is in it, those with
        one pin (unconnected inputs and unused carry outputs) with no capacitance.
    * - SDC
-     - One plain constraint file per mode, ``hfg_func.sdc`` and ``hfg_shift.sdc``, with the port budgets
-       resolved on the final layout (section `Constraints`_)
+     - One plain constraint file per mode and corner, ``hfg_func_slow.sdc``, ``hfg_func_fast.sdc``,
+       ``hfg_shift_slow.sdc`` and ``hfg_shift_fast.sdc``, with the port budgets resolved on the final layout
+       (section `Constraints`_)
    * - pin order
      - ``hfg_pins.csv``, the position of every signal pin in order along each edge (section `Pin order`_)
 

@@ -1156,16 +1156,20 @@ Clocking
 ------------
 
 ``core_clk`` enters in the middle of the north edge and runs on a trunk to a root buffer (BUFx24, LVT) at
-the centre of the core. The trunk crosses the tag row on M5 and M6 with twice the width and spacing, and the
-port drives it alone, without a buffer. The root clock gates of the request path, the response path, the
+the centre of the core. The trunk crosses the tag row on M5 and M6 at the least width with twice the
+spacing (rule ``clock_trunk``, which ``cfg_clk``'s trunk takes too), and the port drives it alone, without a
+buffer. A wider trunk would not help, because the port's driver, not the wire, limits it: the next width
+that the layers' tables allow (0.12 um on M5) added 19 ps of insertion at SS in a trial on run 25's
+placement. ``scripts/check_clock_trunk.py`` fails when less than 95% of either trunk's M5 and M6 wire keeps
+the rule or any of it runs above M6. The root clock gates of the request path, the response path, the
 buffers and the race tracker's entries, the TX data gate and its forwarding copy stand in a row beside the
 root. The clock step fails when any of them stands more than 20 um from the root. The other 18 clock gates
 that hang on ``core_clk`` itself (the gates of the control and status groups of several units) stand in rows
 just below them. The race tracker's 66 gates hang on its root gate and stand beside their registers,
 so the tree between the two levels stops while no writeback is in flight (section Entry clock). The idle
-gateway then stops almost all of its tree at these gates. The tree builder
-grows the branches with LVT buffers from BUFx4 to BUFx24, routed on M5 and M6. It balances each gated
-branch against the rest with buffers above its gate, so the tree from the root to these gates runs at idle.
+gateway then stops almost all of its tree at these gates. The tree builder grows the branches with LVT
+buffers from BUFx4 to BUFx24, routed on M5 and M6. It balances each gated branch against the rest with
+buffers above its gate, so the tree from the root to the gates on ``core_clk`` itself runs at idle.
 
 Most registers sit behind two clock gates, a root gate and the gate of their own group, and so do the race
 tracker's entries. The groups whose gates hang on ``core_clk`` sit behind one. The RTL's clock gate wrapper holds
@@ -1393,13 +1397,24 @@ ratio that the race tracker's root gate brings to about 14.3% at SS. Run 34 buil
 ``519de77``): the clock tree builder then grew the root's tree by one level, so ``core_clk``'s insertion
 at the clock tree stage rose from 315.9 to 334.8 ps, the skew over registers and SRAMs reached 80.4 ps
 against the limit of 80, and the TX lanes missed their window by 24.9 ps at global routing, which stopped
-the run. The change was taken out again for the release. With only idle flits arriving, standard-cell power including the
-clock tree must be at most 15% of full load, at the typical corner (TT, 0.7 V, 25 C) and at the hot slow
-corner (SS, 0.63 V, 100 C). The ratio keeps the accelerator's standby budget while the link idles, and
-leakage, about nine times larger at the hot slow corner than at TT, weighs most there. The project
-measures the ratio at both corners on the final netlist with the activity of the testbench's idle run and
-of the mix at the end of its workload run, and reports the power of the clock gates, clock buffers,
-register clock pins, registers, logic, hold buffers and port buffers apart.
+the run. The change was taken out again for the release.
+
+With only idle flits arriving, standard-cell power including the clock tree must be at most 15% of full
+load, at the typical corner (TT, 0.7 V, 25 C) and at the hot slow corner (SS, 0.63 V, 100 C). The ratio
+keeps the accelerator's standby budget while the link idles, and leakage, about nine times larger at the
+hot slow corner than at TT, weighs most there. The project measures the ratio at both corners on the final
+netlist with the activity of the testbench's idle run and of the mix at the end of its workload run, and
+reports the power of the clock gates, clock buffers, register clock pins, registers, logic, hold buffers
+and port buffers apart.
+
+What runs at idle is mostly clock. The plan to keep it under the limit has three parts. Threshold-voltage
+recovery gives the slack on the data paths back as RVT cells, which cuts leakage. The gates that hang on
+``core_clk`` itself stand beside the root, so the tree that runs at idle is short. The race tracker's 66
+gates, which the top once hung on ``core_clk`` itself, sit behind a root gate of their own that stops while
+no writeback is in flight (section Race tracker, Entry clock), which took the ratio at SS from 15.8% to
+about 14.4%. What remains is the clock of the rx capture registers and the RX tree, of the 46 ungated
+registers on ``core_clk``, and of the 24 gates on ``core_clk`` itself (six beside the root, 18 below it) with
+the tree to them.
 
 All flops but the first two of each reset synchronizer are mux-D scan flops. Sixteen chains are balanced in
 length, each stays within one clock tree, and none ends on a synchronizer's first stage. The chains are

@@ -262,6 +262,56 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 8,892
      - 50,680
+   * - 32
+     - ``6ab96b9``
+     - GDS and project checks; race tracker root gate
+     - +27.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not recorded
+     - 51,421
+   * - 33
+     - ``959193b``
+     - GDS, project checks, sign-off ``slack``, ``electrical`` (failed: one unbuffered input port), ``clocks``
+     - +26.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not recorded
+     - 51,321
+   * - 34
+     - ``519de77``
+     - stopped at global routing (setup -22.7 on the global routes); second RTL change taken out
+     - -22.7 on the global routes
+     - not recorded
+     - +2.4 on the global routes
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - 35
+     - ``acb91c8``
+     - whole sign-off on the build, SIGNOFF PASS, every project check passed; 282 redundant output buffers
+     - +26.1 (sign-off +27.1)
+     - 0
+     - +10.1 (sign-off +8.3)
+     - 0
+     - 0
+     - 8,975
+     - 51,596
+   * - 36
+     - ``304109f``
+     - GDS, every project check passed, sign-off ``slack``, ``electrical``, ``power``, ``routing`` with the record; release layout of 1.3
+     - +27.4 (sign-off +36.7)
+     - 0
+     - +10.0 (sign-off +7.9)
+     - 0
+     - 0
+     - 8,959
+     - 51,423
 
 Records:
 
@@ -286,6 +336,9 @@ Records:
   after, threshold-voltage recovery, the hold buffers by class, the clock tree's idle power and the
   attempts at the idle-power ratio at SS, the whole sign-off of the release layout and its release
   run.
+- ``run32_37_tracker_gate.rst``: release 1.3: the race tracker's root clock gate and its review, the
+  second RTL change tried and taken out, the clock trunk's rule, the hand-off constraints per corner,
+  the port buffers, the power by group and the hold buffers by class, and the release run.
 
 Tracker depth
 -------------
