@@ -69,7 +69,8 @@ any order.
 Pin order
 =========
 
-The block is 167.562 x 233.01 um from release 1.1 on (release 1.0: 169.182 x 235.17 um). The pins keep the
+The block is 167.562 x 233.01 um from release 1.1 on (release 1.0: 169.182 x 235.17 um), and the LEF and
+pin table of release 1.3 equal those of releases 1.1 and 1.2 byte for byte. The pins keep the
 order below, but their positions moved with the smaller outline, so take the outline and the pins from the
 1.1 LEF and pin table, not from those of 1.0.
 
@@ -211,9 +212,9 @@ because the drops add.
 Each Liberty view gives the block's leakage at its corner as ``cell_leakage_power``, in pW. It is the
 standard cells' leakage with every pin at an even duty, plus the SRAMs' leakage from their typical
 view, and a comment beside it gives the two parts. Use the standard-cell part for the standby budget,
-because the SRAMs' part is the same estimate at every corner. From the views of release 1.2:
+because the SRAMs' part is the same estimate at every corner. From the views of release 1.3:
 
-.. list-table:: Leakage in the Liberty views (release 1.2)
+.. list-table:: Leakage in the Liberty views (release 1.3)
    :header-rows: 1
 
    * - View
@@ -222,21 +223,22 @@ because the SRAMs' part is the same estimate at every corner. From the views of 
      - SRAMs (estimate)
    * - ``hfg_slow.lib``
      - SS, 0.63 V, 100 C
-     - 0.2425 mW
+     - 0.2421 mW
      - 1.2890 mW
    * - ``hfg_typical.lib``
      - TT, 0.7 V, 25 C
-     - 0.0256 mW
+     - 0.0250 mW
      - 1.2890 mW
    * - ``hfg_fast.lib``
      - FF, 0.77 V, 0 C
-     - 0.0155 mW
+     - 0.0151 mW
      - 1.2890 mW
 
-These figures are from the views of run 25, the whole sign-off of the release 1.2 layout. With the
-testbench's idle activity the same standard cells leak 0.316 mW at SS, because their leakage depends
-on the state of their inputs. Most cells are RVT in release 1.2. Release 1.1 leaked 0.887 mW at SS
-with the same activity.
+These figures are from the views of run 37, the release run of release 1.3 (run 36's layout). With the
+testbench's idle activity the same standard cells leak 0.310 mW at SS, because their leakage depends
+on the state of their inputs. Most cells are RVT from release 1.2 on (release 1.2: 0.2425 mW in its
+slow view, 0.316 mW with the idle activity). Release 1.1 leaked 0.887 mW at SS with the same
+activity.
 
 Hand-off views
 ==============

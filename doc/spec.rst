@@ -1412,9 +1412,14 @@ recovery gives the slack on the data paths back as RVT cells, which cuts leakage
 ``core_clk`` itself stand beside the root, so the tree that runs at idle is short. The race tracker's 66
 gates, which the top once hung on ``core_clk`` itself, sit behind a root gate of their own that stops while
 no writeback is in flight (section Race tracker, Entry clock), which took the ratio at SS from 15.8% to
-about 14.4%. What remains is the clock of the rx capture registers and the RX tree, of the 46 ungated
-registers on ``core_clk``, and of the 24 gates on ``core_clk`` itself (six beside the root, 18 below it) with
-the tree to them.
+about 14.3% (run 36). What remains is the clock of the rx capture registers and the RX tree, of the 46
+ungated registers on ``core_clk``, and of the 24 gates on ``core_clk`` itself (six beside the root, 18 below
+it) with the tree to them. The 18 gates below the root are idle together at idle too: ten counter gates, the
+in-flight table read gate and the elastic buffer's output gate in the control and RX groups, and three gates
+each in the snoop and writeback interfaces, whose enables take the east ports' valids. Release 1.3 puts no
+parent over them. Each parent is an RTL change that needs its own review, each of these gates takes about
+0.5 uW at SS at idle (run 25's idle activity), and run 34 showed that the tree builder answers a change of
+the gates on the root's net with a tree of another depth.
 
 All flops but the first two of each reset synchronizer are mux-D scan flops. Sixteen chains are balanced in
 length, each stays within one clock tree, and none ends on a synchronizer's first stage. The chains are

@@ -312,6 +312,16 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 8,959
      - 51,423
+   * - 37
+     - ``832d953``, tag ``v1.3`` (flow of ``304109f``)
+     - whole ``make signoff`` and ``make views`` from a clean clone, SIGNOFF PASS, release run; run 36's DEF byte for byte; Liberty readback failed on one port
+     - sign-off +36.7
+     - 0
+     - sign-off +7.9
+     - 0
+     - 0
+     - 8,959
+     - 51,423
 
 Records:
 

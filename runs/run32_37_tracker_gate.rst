@@ -346,8 +346,48 @@ Pictures of run 36, routed and with the clock tree:
 Release run
 -----------
 
-Run 37 rebuilds the release commit, tag ``v1.3``, from a clean checkout with an empty build and home
-folder, with ``make signoff`` and ``make views``. Its result is added here once it has ended.
+Run 37 rebuilt the release commit ``832d953``, tag ``v1.3``, from a clean clone with ``build/`` a link to
+an empty cache folder and an empty home folder: ``make signoff THREADS=8`` (which builds the views), then
+``make views``, which found nothing to do. It took 100 minutes, beside a CI run of the same commit. Its
+final DEF equals run 36's byte for byte, and its LEF and pin table equal release 1.2's::
+
+    SIGNOFF PASS hfg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       27 of 27 items passed, 0 s
+    PASS  ir           2 of 2 items passed, 1658 s   (VDD 1.3199 %, VSS 1.2794 %)
+    figures: ... setup_slack_ns=0.036682 hold_slack_ns=0.007915 ...
+
+The SDC readback read every row within 0.05 ps of sign-off::
+
+    mode   corner  check  readback (ps)  sign-off (ps)  difference (ps)  status
+    func   slow    setup           36.7           36.7             +0.0  compared
+    func   slow    hold            17.3           17.3             +0.0  compared
+    func   fast    setup           47.2           47.2             +0.0  compared
+    func   fast    hold             7.9            7.9             -0.0  compared
+    shift  slow    setup          672.8          672.8             +0.0  compared
+    shift  slow    hold            23.4           23.4             +0.0  compared
+    shift  fast    setup          810.4          810.4             -0.0  compared
+    shift  fast    hold             7.9            7.9             -0.0  compared
+
+The Liberty readback failed on one figure at the slow and typical corners, so ``make signoff`` ended
+with an error::
+
+    snpreq_ready latest arrival meeting setup: layout 775.1 ps, view 769.9 ps, difference -5.1 ps
+    slow timing, written: FAIL, 3567 figures, 3562 within 5 ps, 4 explained, 1 beyond
+    typical timing, written: FAIL, 3567 figures, 3563 within 5 ps, 3 explained, 1 beyond
+
+The view is the pessimistic side. ``snpreq_ready`` is the port whose buffer the clock tree stage puts
+back after setup repair; why the timer that writes the views and the open timer differ by 5 ps on its
+path was not traced. Every project check passed with run 36's figures, and the instance report gave
+run 36's 2,085 hold buffers. The standard cells' leakage in the views is 0.2421 mW at SS, 0.0250 at TT
+and 0.0151 at FF.
+
+``make test-checks`` on run 37's build: the readback's bad inputs ran first, and
+``readback_unmatched_port`` failed as expected, but ``readback_other_corner_pin`` read sign-off's
+slacks exactly and did not fail, which stops the target (listed in ``signoff/pending``). The script's
+cases, run after it with the readback cases skipped, gave "18 failed as expected, 0 did not", the new
+``tracker_root_term`` and ``clock_trunk_taper`` among them. The bad input added after the release run,
+``readback_root_pin``, failed as expected on the same build (hold at FF read -82.2 ps against
+sign-off's 7.9 ps).
 
 What failed or went unchecked
 -----------------------------
@@ -355,10 +395,19 @@ What failed or went unchecked
 - Hold buffers: 1,980 against the goal of 1,750, from the deeper ``rx_fclk`` tree; not attempted.
 - Run 34 (the second RTL change) stopped at global routing and was taken out; its findings R33 to R37
   stay open for its return. R26 (a late WbAck across a core reset) has no bench run.
+- No parent gate was put over the 18 other gates on ``core_clk`` itself, which are idle together at
+  idle too (specification, section Power and test, says why). Run 30's clock-gate chains were not taken
+  back, because the ratio was met without them.
 - The XOR2 and XNOR2 cells stay out of threshold-voltage recovery. A probe found which arcs the flow's
   two-corner session drops at FF (specification, section Power and test); no flow change was made.
 - The enable budget's slack was read in a project timing session without the 5% derate; sign-off
   judged the whole design with it.
+- The Liberty readback fails on ``snpreq_ready`` (5.1 and 5.6 ps over 5 ps); the cause is not traced.
+- The readback's bad input ``readback_other_corner_pin`` did not fail on run 37's layout: its worst
+  setup and hold paths do not count from a port budget, so the fast file with the slow file's pins read
+  sign-off's slacks exactly. The readback compares each mode's and corner's worst slacks only, so a wrong
+  reference pin shows only where a port path is the worst. A further bad input, ``readback_root_pin``
+  (every ``core_clk`` budget counted from the race tracker's root gate), was added.
 - Runs 32 and 33 had project checks and, for run 33, a partial sign-off (``slack``, ``electrical``,
   ``clocks``). Run 35 had the whole sign-off; run 36 a partial one with the record, and its whole
   sign-off is the release run's.

@@ -54,9 +54,11 @@ checks:
 test-checks:
 	scripts/test_checks.sh $(CHECK_DEF) $(CHECK_NETLIST)
 
-# Bad inputs of the hand-off constraint readback: a port that matches nothing, and the fast corner's
+# Bad inputs of the hand-off constraint readback: a port that matches nothing, the fast corner's
 # functional file with the slow corner's reference pins, which must miss sign-off by more than the
-# readback limit (hold at FF read 2.8 ps under sign-off on run 25 and 2.0 ps on run 30). The cases
+# readback limit (hold at FF read 2.8 ps under sign-off on run 25 and 2.0 ps on run 30, but the same
+# as sign-off on run 37, whose worst paths do not count from a port budget), and the fast file with
+# every core_clk budget counted from the race tracker's root gate, about 110 ps ahead of the mean. The cases
 # read the hand-off views as they stand (make -o), so that a case never starts the layout flow.
 READBACK_CASES := $(dir $(BUILD))checks/tests/readback
 readback_case = $(MAKE) --no-print-directory -s $(foreach view,$(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEW_SDCS),-o $(view)) \
@@ -72,6 +74,18 @@ test-readback: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_func_slow.sdc $(VIE
 	@grep -q "snpreq_rdy.*not found" $(READBACK_CASES)/unmatched_port.log \
 		|| { echo "test_checks: readback_unmatched_port failed for another reason, see $(READBACK_CASES)/unmatched_port.log"; exit 1; }
 	@echo "test_checks: readback_unmatched_port failed as expected"
+	@echo "test_checks: readback_root_pin"
+	@sed -f tests/cases/readback_root_pin.sed $(VIEWS)/hfg_func_fast.sdc > $(READBACK_CASES)/root_pin.sdc
+	@$(call readback_case,root_pin,$(READBACK_CASES)/root_pin.sdc,func_fast) > $(READBACK_CASES)/root_pin.log 2>&1 \
+		|| { echo "test_checks: readback_root_pin did not read back, see $(READBACK_CASES)/root_pin.log"; exit 1; }
+	@if python3 flow/sdc_readback.py report --signoff $(SIGNOFF_REPORT) --layout $(BUILD)/11_final.def \
+			--constraints $(FUNC_SDC) $(SHIFT_SDC) --limit $(READBACK_LIMIT_PS) --out $(READBACK_CASES)/root_pin.rpt \
+			$(READBACK_CASES)/root_pin/func_fast.result >> $(READBACK_CASES)/root_pin.log 2>&1; then \
+		echo "test_checks: readback_root_pin passed, expected a failure"; exit 1; fi
+	@grep -E '^func +fast +(setup|hold) +[-0-9]' $(READBACK_CASES)/root_pin.rpt | sed 's/^/    /'
+	@grep -q "differ from sign-off by more than" $(READBACK_CASES)/root_pin.rpt \
+		|| { echo "test_checks: readback_root_pin failed for another reason, see $(READBACK_CASES)/root_pin.log"; exit 1; }
+	@echo "test_checks: readback_root_pin failed as expected"
 	@echo "test_checks: readback_other_corner_pin"
 	@awk -f tests/cases/readback_other_corner_pin.awk $(VIEWS)/hfg_func_slow.sdc $(VIEWS)/hfg_func_fast.sdc \
 		> $(READBACK_CASES)/other_corner_pin.sdc
