@@ -53,8 +53,8 @@ module hfg_rx_elastic (
   // flush_request rises on the second cycle of rx_rst, once any earlier flush_ack has fallen. The core reads until
   // the buffer is empty (or at once after core_rst has discarded it), then raises flush_ack with its read pointer at
   // zero. The write side zeroes its pointer on flush_ack and drops flush_request two edges later, so the core never
-  // takes the old write pointer for a new one, and the core drops flush_ack when the request falls. Writes resume
-  // as soon as the pointer is zero, which is inside rx_rst when the reset lasts long enough.
+  // takes the old write pointer for a new one, and the core drops flush_ack when the request falls. Writes stay
+  // off for the whole of rx_rst, and after it until the pointer is zero if the flush has not finished by then.
 
   // Check for room one lap ahead
   assign write_full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
