@@ -29,7 +29,7 @@ include flow/views_lib.mk
 include flow/floorplan_image.mk
 include scripts/checks.mk
 
-.PHONY: all ci synth floorplan scan pdn global-place stitch place reports image eqcheck early \
+.PHONY: all ci synth floorplan scan pdn global-place stitch spares place reports image eqcheck early \
 	check-floorplan signoff-ci signoff model clean FORCE
 
 all: place reports image
@@ -90,12 +90,21 @@ $(BUILD)/5_stitch.def: $(BUILD)/stitch.stamp
 	$(call layout,flow/scan_stitch.tcl,$(BUILD)/5_stitch,DB_IN=$(BUILD)/4_gpl.odb SDC=$(FUNC_SDC))
 stitch: $(BUILD)/5_stitch.def
 
+# spare cells for metal-only ECOs, in clusters where the placed logic is
+$(BUILD)/spares.stamp: $(BUILD)/5_stitch.def $(FLOW_COMMON) flow/spares.tcl FORCE
+	$(stamp)
+$(BUILD)/5_spares.def: $(BUILD)/spares.stamp
+	@echo "flow: spare cells"
+	$(call layout,flow/spares.tcl,$(BUILD)/5_spares,DB_IN=$(BUILD)/5_stitch.odb SDC=$(FUNC_SDC))
+	@grep '^spares:' $(BUILD)/5_spares.log
+spares: $(BUILD)/5_spares.def
+
 # repair and detailed placement
-$(BUILD)/place.stamp: $(BUILD)/5_stitch.def $(FLOW_COMMON) flow/detail_place.tcl FORCE
+$(BUILD)/place.stamp: $(BUILD)/5_spares.def $(FLOW_COMMON) flow/detail_place.tcl FORCE
 	$(stamp)
 $(BUILD)/6_place.def: $(BUILD)/place.stamp
 	@echo "flow: detailed placement"
-	$(call layout,flow/detail_place.tcl,$(BUILD)/6_place,DB_IN=$(BUILD)/5_stitch.odb SDC=$(FUNC_SDC))
+	$(call layout,flow/detail_place.tcl,$(BUILD)/6_place,DB_IN=$(BUILD)/5_spares.odb SDC=$(FUNC_SDC))
 place: $(BUILD)/6_place.def
 
 # timing, cell and congestion reports of the placed design

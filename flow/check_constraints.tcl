@@ -13,6 +13,7 @@ foreach clock [all_clocks] {
 
 set untimed {}
 set unstitched 0
+set spare 0
 set file [open $report]
 foreach line [split [read $file] \n] {
     if {![regexp {^\s+(\S+)\s*$} $line -> name] || $name in $sources} {
@@ -24,6 +25,12 @@ foreach line [split [read $file] \n] {
         incr unstitched
         continue
     }
+    # Spare flops have their clock pins tied low until an ECO uses them.
+    if {$iterm ne "NULL" && [string match spare_c*_flop_* [[$iterm getInst] getName]] &&
+        [[$iterm getMTerm] getName] eq "CLK" && [string match spare_c*_lo [[$iterm getNet] getName]]} {
+        incr spare
+        continue
+    }
     lappend untimed $name
 }
 close $file
@@ -31,4 +38,4 @@ close $file
 if {[llength $untimed]} {
     error "constraints: [llength $untimed] endpoints or clock pins untimed, such as [lrange $untimed 0 4]; see $report"
 }
-puts "constraints: every endpoint and clock pin is timed, $unstitched scan inputs wait for their chains"
+puts "constraints: every endpoint and clock pin is timed, $unstitched scan inputs wait for their chains, $spare spare flops have tied clocks"

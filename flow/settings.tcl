@@ -39,6 +39,28 @@ set clock_layer_min M4
 # placement
 set place_density 0.62
 
+# spare cells for metal-only ECOs, derived in the specification (section Spare cells): each cluster
+# holds the cells of one small logic fix, as kind, master and count, and its inputs share one tie cell
+set spare_clusters 28
+set spare_reach 55.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells {
+    flop  SDFHx1_ASAP7_75t_R   2
+    icg   ICGx3_ASAP7_75t_L    1
+    inv   INVx1_ASAP7_75t_L    2
+    buf   BUFx2_ASAP7_75t_L    1
+    nand2 NAND2xp5_ASAP7_75t_L 2
+    nor2  NOR2xp33_ASAP7_75t_L 2
+    and2  AND2x2_ASAP7_75t_L   1
+    or2   OR2x2_ASAP7_75t_L    1
+    aoi21 AOI21xp5_ASAP7_75t_L 1
+    oai21 OAI21xp5_ASAP7_75t_L 1
+    aoi22 AOI22xp5_ASAP7_75t_L 1
+    xor2  XOR2xp5_ASAP7_75t_L  1
+    xnor2 XNOR2xp5_ASAP7_75t_L 1
+    ao22  AO22x1_ASAP7_75t_L   1
+}
+
 # scan
 set scan_chain_count 16
 set synchronous_clocks {core_clk cfg_clk tx_fclk}

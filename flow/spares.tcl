@@ -1,0 +1,194 @@
+# Spare cells for metal-only ECOs
+#
+# Each cluster holds the mix of flow/settings.tcl. The clusters go where the placed logic is: the
+# centres of a weighted k-means over the placed cells, each moved onto the nearest placed cell, so
+# that none lands on a macro or in a channel. Every input is tied low through the cluster's tie
+# cell and every output is left open. The combinational spares are dont_touch; the flops are not,
+# since the tree builder stops on a dont_touch flop (their clock pins are tied, so no tree reaches
+# them). The detailed placement stage legalizes them with the rest.
+
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+
+proc is_functional {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && ![string match TAPCELL* [$master getName]] && [$inst isPlaced]}
+}
+
+# placed logic in bins of eight rows
+set bin [expr {8 * $row_height}]
+set weights [dict create]
+set functional 0
+foreach inst [$block getInsts] {
+    if {![is_functional $inst]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        error "spares: [$inst getName] is already placed"
+    }
+    incr functional
+    lassign [$inst getLocation] x y
+    dict incr weights "[expr {$x / $bin}] [expr {$y / $bin}]"
+}
+set points {}
+dict for {key weight} $weights {
+    lassign $key bx by
+    lappend points [list [expr {($bx + 0.5) * $bin}] [expr {($by + 0.5) * $bin}] $weight]
+}
+puts "spares: $functional placed cells in [llength $points] bins"
+
+# seed on a regular grid over the core, columns by rows in its aspect
+set width [expr {[$core xMax] - [$core xMin]}]
+set height [expr {[$core yMax] - [$core yMin]}]
+set columns [expr {max(1, round(sqrt($spare_clusters * double($width) / $height)))}]
+set rows [expr {int(ceil(double($spare_clusters) / $columns))}]
+set centres {}
+for {set i 0} {$i < $spare_clusters} {incr i} {
+    set column [expr {$i % $columns}]
+    set row [expr {$i / $columns}]
+    lappend centres [list [expr {[$core xMin] + ($column + 0.5) * $width / $columns}] \
+        [expr {[$core yMin] + ($row + 0.5) * $height / $rows}]]
+}
+
+proc nearest {centres x y} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    list $best $best_distance
+}
+
+# weighted k-means
+for {set pass 0} {$pass < 30} {incr pass} {
+    set sums [lrepeat $spare_clusters {0.0 0.0 0}]
+    foreach point $points {
+        lassign $point x y weight
+        set index [lindex [nearest $centres $x $y] 0]
+        lassign [lindex $sums $index] sx sy sw
+        lset sums $index [list [expr {$sx + $weight * $x}] [expr {$sy + $weight * $y}] [expr {$sw + $weight}]]
+    }
+    set moved 0.0
+    set next {}
+    foreach centre $centres sum $sums {
+        lassign $sum sx sy sw
+        if {$sw == 0} {
+            lappend next $centre
+            continue
+        }
+        set new [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+        set moved [expr {max($moved, abs([lindex $new 0] - [lindex $centre 0]) + abs([lindex $new 1] - [lindex $centre 1]))}]
+        lappend next $new
+    }
+    set centres $next
+    if {$moved < $site_width} {
+        break
+    }
+}
+puts "spares: centres settled after [expr {$pass + 1}] passes"
+
+# move each centre onto the nearest placed cell
+set anchors {}
+foreach centre $centres {
+    lappend anchors [list Inf 0 0]
+}
+foreach inst [$block getInsts] {
+    if {![is_functional $inst]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set index 0
+    foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < [lindex $anchors $index 0]} {
+            lset anchors $index [list $distance $x $y]
+        }
+        incr index
+    }
+}
+
+set anchor_points [lmap anchor $anchors {lrange $anchor 1 2}]
+
+# create the clusters: each cell in one row, centred on its anchor
+set tie_master [$db findMaster $spare_tie]
+set created 0
+set cluster 0
+foreach anchor $anchors {
+    incr cluster
+    lassign $anchor -> ax ay
+    set prefix [format spare_c%02d $cluster]
+    set masters [list [list tie $tie_master]]
+    foreach {kind name count} $spare_cells {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            error "spares: no master $name"
+        }
+        for {set i 1} {$i <= $count} {incr i} {
+            lappend masters [list ${kind}_$i $master]
+        }
+    }
+    set total 0
+    foreach entry $masters {
+        incr total [[lindex $entry 1] getWidth]
+    }
+    set x [expr {max([$core xMin], $ax - $total / 2) / $site_width * $site_width}]
+    set y [expr {([$core yMin] + ($ay - [$core yMin]) / $row_height * $row_height)}]
+    set tie_net [odb::dbNet_create $block ${prefix}_lo]
+    foreach entry $masters {
+        lassign $entry kind master
+        set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x [$master getWidth]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {$kind eq "tie"} {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $tie_net
+                }
+            } elseif {[$iterm isInputSignal]} {
+                $iterm connect $tie_net
+            }
+        }
+        incr created
+    }
+}
+
+# keep repair, threshold-voltage recovery and hold repair off the combinational spares
+set kept [get_cells -filter "ref_name !~ SDFH*" spare_*]
+set_dont_touch $kept
+set_dont_touch [get_nets spare_*]
+puts "spares: $created cells in $cluster clusters, [llength $kept] of them dont_touch"
+
+# reach: the farthest placed cell from its nearest cluster
+set reach 0.0
+foreach inst [$block getInsts] {
+    if {![is_functional $inst] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set reach [expr {max($reach, [lindex [nearest $anchor_points $x $y] 1])}]
+}
+puts [format "spares: reach %.1f um, planned %.1f um" [expr {$reach / double($dbu)}] $spare_reach]
+
+source [file dirname [info script]]/check_constraints.tcl
+source [file dirname [info script]]/check_supply.tcl
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
