@@ -44,6 +44,8 @@ set place_density 0.62
 set spare_clusters 28
 set spare_reach 55.0
 set spare_tie TIELOx1_ASAP7_75t_R
+set spare_rows 3
+set spare_clearance 5.0
 set spare_cells {
     flop  SDFHx1_ASAP7_75t_R   2
     icg   ICGx3_ASAP7_75t_L    1

@@ -100,7 +100,30 @@ for {set pass 0} {$pass < 30} {incr pass} {
 }
 puts "spares: centres settled after [expr {$pass + 1}] passes"
 
-# move each centre onto the nearest placed cell
+# Move each centre onto the nearest placed cell that has room around it for a compact cluster: clear
+# of the core edge and of the macros by a few rows, where the legalizer spread a cluster along the
+# bottom rows over 39 um in run 38.
+set clearance [expr {round($spare_clearance * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+proc has_room {x y} {
+    global core clearance macros
+    if {$x < [$core xMin] + $clearance || $x > [$core xMax] - $clearance ||
+        $y < [$core yMin] + $clearance || $y > [$core yMax] - $clearance} {
+        return 0
+    }
+    foreach box $macros {
+        if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance &&
+            $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+            return 0
+        }
+    }
+    return 1
+}
 set anchors {}
 foreach centre $centres {
     lappend anchors [list Inf 0 0]
@@ -110,6 +133,9 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
+    if {![has_room $x $y]} {
+        continue
+    }
     set index 0
     foreach centre $centres {
         lassign $centre cx cy
@@ -123,7 +149,7 @@ foreach inst [$block getInsts] {
 
 set anchor_points [lmap anchor $anchors {lrange $anchor 1 2}]
 
-# create the clusters: each cell in one row, centred on its anchor
+# create the clusters: the cells in a block of a few rows, centred on its anchor
 set tie_master [$db findMaster $spare_tie]
 set created 0
 set cluster 0
@@ -145,11 +171,17 @@ foreach anchor $anchors {
     foreach entry $masters {
         incr total [[lindex $entry 1] getWidth]
     }
-    set x [expr {max([$core xMin], $ax - $total / 2) / $site_width * $site_width}]
-    set y [expr {([$core yMin] + ($ay - [$core yMin]) / $row_height * $row_height)}]
+    set row_width [expr {$total / $spare_rows}]
+    set left [expr {($ax - $row_width / 2) / $site_width * $site_width}]
+    set x $left
+    set y [expr {[$core yMin] + ($ay - [$core yMin]) / $row_height * $row_height - $spare_rows / 2 * $row_height}]
     set tie_net [odb::dbNet_create $block ${prefix}_lo]
     foreach entry $masters {
         lassign $entry kind master
+        if {$x - $left >= $row_width} {
+            set x $left
+            incr y $row_height
+        }
         set inst [odb::dbInst_create $block $master ${prefix}_$kind]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
