@@ -1100,8 +1100,8 @@ test, and its commit names that reason.
    * - die
      - 169.182 x 235.17 um (39,787 um2)
 
-Two RTL changes have been made since the freeze, and one of them was taken out again. They are listed with
-their reasons.
+Three RTL changes have been made since the freeze, and one of them was taken out again. They are listed
+with their reasons.
 
 .. list-table::
    :header-rows: 1
@@ -1119,6 +1119,10 @@ their reasons.
        (section Power and test). The reason was the trace of run 25's idle activity, in which 46 registers on
        ``core_clk`` had no gate and none of them toggled. Run 34 built it and missed the TX window at global
        routing, so release 1.3 leaves these registers ungated.
+   * - ``47a0c01``
+     - A comment only: the elastic buffer's note on when writes resume after ``rx_rst`` said that they resume
+       inside the reset, while the logic holds them off until it ends (Forecourt-HFG design review, finding
+       R38). Synthesis gives the same netlist byte for byte, and the equivalence check of release 1.4 passes.
 
 The hold closure after the freeze (run 13) kept the RTL and the outline and changed the layout. Its
 hold buffers fell from 10,604 to 3,506, the cells after layout to 52,705 and the standard-cell area to
@@ -1148,6 +1152,89 @@ layer so that the bits of a lane see alike pins. The east edge carries 1,182 pin
 below it, level with the band and the buffers that their lines go to. The north edge carries 145 pins on M5,
 with ``core_clk`` in the middle above the clock root. Forecourt-HFG integration notes, section Pin order,
 gives the order along each edge.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a small change of function after tape-out is a metal-only ECO. Each
+spare is a plain instance of a kit cell, named ``spare_c<NN>_<kind>_<n>`` by its cluster ``NN`` (01 to 28), with
+every input tied low through the cluster's tie cell ``spare_c<NN>_tie`` (net ``spare_c<NN>_lo``) and every
+output open. The flops' clock pins are tied too, so no clock tree reaches them, and they stand in no scan
+chain. The combinational spares and the ties are ``dont_touch``, so that repair, threshold-voltage recovery
+and hold repair leave them alone; the flops are not, because the clock tree builder stops on a flop that is.
+
+Mix. A cluster holds what one typical logic fix needs, a new status bit or a changed decode term: a register
+of the design's kind and about ten gates, with some to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a status bit or a two-bit state; the scan flop, so that an ECO can link it into a chain
+   * - ``icg``
+     - ``ICGx3_ASAP7_75t_L``
+     - 1
+     - a clock gate for new registers, the size that every clock gate gets at the tree stage
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx2`` (LVT)
+     - 2, 1
+     - polarity, and a buffer on a longer ECO wire
+   * - ``nand2``, ``nor2``
+     - ``NAND2xp5``, ``NOR2xp33`` (LVT)
+     - 2, 2
+     - decode terms
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2`` (LVT)
+     - 1, 1
+     - a term added to or masked off a decode
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``AOI21xp5``, ``OAI21xp5``, ``AOI22xp5`` (LVT)
+     - 1, 1, 1
+     - set, clear and hold terms of a status bit
+   * - ``xor2``, ``xnor2``
+     - ``XOR2xp5``, ``XNOR2xp5`` (LVT)
+     - 1, 1
+     - a compare bit or a parity term
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a two-input multiplexer with a spare inverter on its select; the kit has no multiplexer cell
+
+Threshold voltage. A metal-only ECO cannot change a spare's threshold voltage later, so it is chosen now. The
+gates are LVT: the logic is synthesized in LVT and the flow moves a cell to RVT only where its path keeps
+more than 25 to 30 ps of setup slack, so the paths on which a fix is most likely to add a stage are LVT, and
+an RVT gate there would cost about a quarter more delay (``NAND2xp5`` at SS, 20 ps input slew, 1.44 fF:
+22.0 ps LVT, 27.1 ps RVT). XOR2 and XNOR2 must be LVT in any case: their RVT views at FF add arcs that the
+slow views lack, which the flow's timer drops (section Power and test). The flops are RVT, as 12,903 of the
+13,794 registers of release 1.3 are, so that a new register times like its neighbours; the clock gate is
+LVT ``ICGx3``, as every clock gate becomes at the tree stage; the ties are RVT, as the design's are. By
+the kit's tables the 28 clusters leak 2.4 uW at SS and 0.24 uW at TT, under 1% of the block's leakage at SS
+(0.310 mW in release 1.3).
+
+Count. The 18 spares of a cluster and its tie make 19 cells. Release 1.3 has 51,423 cells without taps,
+so 1% is 514 cells, or 28 clusters: 504 spares and 28 ties, 532 cells (1.0%), 63 um2 of cell area.
+
+Placement. The clusters go where the logic is, so that the data flow of the floorplan sets them: a
+k-means over the placed cells after global placement (in bins of eight rows, weighted by their cells,
+seeded on a 4 x 7 grid over the core) gives 28 centres, and each centre moves onto the nearest placed cell
+that lies at least 5 um inside the core and clear of every macro by 5 um. Each cluster stands there as a block
+of three rows, about 3 um wide, before detailed placement legalizes it. Most clusters thus fall in the west
+column (RX and TX lanes, CSR), in the middle band (lookup, race tracker) and in the east column (snoop and
+writeback ports), and none under the tag row or the buffers.
+
+Reach. Every placed functional cell lies within 55 um, Manhattan, of a spare flop; with 28 clusters over
+the core that is about the least the k-means gives, since the macros (28% of the core) hold no logic.
+By the platform's wire figures, 55 um of M4 is 1.1 kOhm and 10.4 fF, about 6 ps of wire delay by itself; a
+weak spare gate drives such a hop through the cluster's ``BUFx2``. The check of the spares (section Verification) holds
+the mix, the count, the reach, the tied inputs, the open outputs and that no spare is in a scan chain or on
+a clock tree.
 
 Clocking
 ========

@@ -87,6 +87,7 @@ RTL changes after the freeze at `f82932c`, each with its reason:
 | `6ab96b9` | race tracker root gate | run 25's power breakdown (`runs/run19_31_power.rst`): the tree to the 84 gates on `core_clk`, 66 of them the tracker's, took 0.295 mW of the 1.255 mW left at idle at SS |
 | `519de77` | clock gates for the elastic buffer's read side and the control registers' status | the trace of run 25's idle activity: 46 ungated registers on `core_clk`, none toggling at idle |
 | `69d8f9c` | `519de77` taken out | run 34: the clock tree grew one level and the TX lanes missed their window at global routing |
+| `47a0c01` | comment only: when the elastic buffer's writes resume after `rx_rst` | design review finding R38: the comment said inside the reset, the logic holds writes off until it ends; synthesis gives the same netlist byte for byte |
 
 Both RTL changes were reviewed as written into the specification before their RTL (findings R26 to
 R38 in `doc/design_review.rst`). What stays open is listed in `signoff/pending` with its figure and
