@@ -12,6 +12,8 @@ PIN_LAYERS = {f"M{index}" for index in range(1, 8)}
 MACRO_ORIENTS = {"N": "R0", "FN": "MY"}
 
 
+SPARE_FLOP = re.compile(r"spare_c[0-9]+_flop_[0-9]+")
+
 def read_settings(path):
     settings = {}
     for line in open(path):
@@ -221,9 +223,12 @@ def main():
     spread = max(2, round(0.01 * mean))
     check("chain balance", max(lengths) <= 1.25 * mean and all(max(found) - min(found) <= spread for found in by_clock.values()),
           f"{min(lengths)} to {max(lengths)} flops, mean {mean:.0f}, within a clock at most {spread} apart")
-    scan_flops = {name for name, placed in components.items() if placed[0].startswith("SDFH")}
+    # Spare flops stay out of the chains until an ECO uses them; the spare check holds them there.
+    spare_flops = {name for name, placed in components.items() if placed[0].startswith("SDFH") and SPARE_FLOP.fullmatch(name)}
+    scan_flops = {name for name, placed in components.items() if placed[0].startswith("SDFH")} - spare_flops
     listed = [inst for members in chains.values() for inst in members]
-    check("chain cover", sorted(listed) == sorted(scan_flops), f"{len(listed)} flops listed, {len(scan_flops)} scan flops placed")
+    check("chain cover", sorted(listed) == sorted(scan_flops),
+          f"{len(listed)} flops listed, {len(scan_flops)} scan flops placed, {len(spare_flops)} spare flops left out")
     load_of = collections.defaultdict(set)
     for net, pins_on in nets.items():
         for inst, pin in pins_on:
