@@ -29,12 +29,13 @@ check_reset_x_command = $(PYTHON) scripts/check_reset_x.py
 check_reset_x_netlist_command = $(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_SYNTH_NETLIST)
 check_gate_x_command = $(PYTHON) scripts/check_gate_x.py --netlist $(CHECK_NETLIST)
 check_tracker_gates_command = $(PYTHON) scripts/check_tracker_gates.py
+check_spares_command = $(PYTHON) scripts/check_spares.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --settings flow/settings.tcl
 check_clock_trunk_command = $(PYTHON) scripts/check_clock_trunk.py --def $(CHECK_DEF) \
 	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 CHECKS := check_outline check_slvt check_clock_gating check_clock_tree check_rx_spread check_tx_window \
 	check_idle_power check_scan_shift check_scan_order check_reset_x check_reset_x_netlist report_instances check_gate_x \
-	check_tracker_gates check_clock_trunk
+	check_tracker_gates check_clock_trunk check_spares
 
 .PHONY: checks test-checks $(subst _,-,$(CHECKS))
 

@@ -66,6 +66,20 @@ if ! grep -q "FAIL chain leaf order" "$work/scan_chain_leaf_split.log"; then
     failed=$((failed + 1))
 fi
 
+# final DEF with one spare output on a functional net, and with one spare flop left out
+awk -f tests/cases/spares_output_used.awk "$tree_def" > "$work/spares_output_used.def"
+expect 1 spares_output_used $python scripts/check_spares.py --def "$work/spares_output_used.def" --chains "$chains"
+if ! grep -q "^spare_outputs_connected 1 .* FAIL" "$work/spares_output_used.log"; then
+    echo "test_checks: spares_output_used did not fail on the connected output"
+    failed=$((failed + 1))
+fi
+awk -f tests/cases/spares_flop_dropped.awk "$tree_def" > "$work/spares_flop_dropped.def"
+expect 1 spares_flop_dropped $python scripts/check_spares.py --def "$work/spares_flop_dropped.def" --chains "$chains"
+if ! grep -q "^spare_clusters_complete 27 .* FAIL" "$work/spares_flop_dropped.log"; then
+    echo "test_checks: spares_flop_dropped did not fail on the incomplete cluster"
+    failed=$((failed + 1))
+fi
+
 # RTL with a lost reset on an AXI response
 rm -rf "$work/reset_x_lost_reset" && mkdir -p "$work/reset_x_lost_reset"
 cp -r rtl design.json "$work/reset_x_lost_reset/"
