@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+from check_spares import SPARE
 from checklib import main_guard, progress
 from netlist import CheckError, Connectivity, read_lef_masters, read_verilog
 
@@ -20,6 +21,7 @@ ORIGINS = [
                                                     r"clone|gate_clone)\d+$")),
     ("scan insertion", re.compile(r"^scan_(in_gate|out_gate|out_buffer)_\d+$")),
     ("taps and end caps", re.compile(r"^(TAP_|PHY_EDGE_)")),
+    ("spare cells and their ties", SPARE),
 ]
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 EAST = re.compile(r"^(snpreq|snprsp|wb|cmp)_")
@@ -88,10 +90,13 @@ def main():
     total = sum(counts.values())
     lines.append(f"Instances of {args.netlist} by origin (fill and decap cells left out)")
     for label in ["synthesized logic", "scan insertion", "clock tree", "hold buffers",
-                  "port buffers", "repair buffers and resized gates", "tie cells", "taps and end caps"]:
+                  "port buffers", "repair buffers and resized gates", "tie cells", "spare cells and their ties",
+                  "taps and end caps"]:
         lines.append(f"  {label:36s} {counts.get(label, 0):7d}")
     lines.append(f"  {'total':36s} {total:7d}")
     lines.append(f"  {'without taps':36s} {total - counts.get('taps and end caps', 0):7d}")
+    lines.append(f"  {'without taps and spares':36s} "
+                 f"{total - counts.get('taps and end caps', 0) - counts.get('spare cells and their ties', 0):7d}")
     lines.append(f"  flops swapped to scan flops (counted as logic): {swapped}")
     delaying = sum(1 for name, (master, _) in final.instances.items()
                    if re.match(r"^input\d+$", name) and master.startswith("HB"))
