@@ -5,6 +5,7 @@ import argparse
 import collections
 import re
 
+from check_spares import SPARE
 from checklib import Results, main_guard, progress
 from netlist import CheckError, Connectivity, read_lef_masters, read_verilog
 
@@ -14,6 +15,7 @@ FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 TIE_HIGH = re.compile(r"^TIEHI")
+TIE = re.compile(r"^TIE(HI|LO)")
 
 
 def constant_high(connectivity, net):
@@ -65,8 +67,14 @@ def main():
     flops = [name for name, (master, _) in netlist.instances.items() if FLOP.match(master)]
     if not flops:
         raise CheckError("the netlist holds no flop")
+    spares = []
     for flop in flops:
         master, source = clock_source(connectivity, flop)
+        # Leave out the spare flops whose clock is still tied, since they have no clock to gate. A
+        # spare flop that an ECO has put to use counts like any other.
+        if SPARE.match(flop) and TIE.match(master):
+            spares.append(flop)
+            continue
         # A gate whose enable is tied high only copies the clock, as the forwarded TX clock's does.
         if GATE.match(master) and not constant_high(connectivity, connectivity.net_of(source, "ENA")):
             gated += 1
@@ -75,7 +83,11 @@ def main():
             master = f"{master} held open"
         sources[master] += 1
         ungated.append((flop, master, source))
-    progress(CHECK, f"{len(flops)} flops, {gated} behind clock gates")
+    counted = len(flops) - len(spares)
+    if not counted:
+        raise CheckError("the netlist holds no flop but spare flops")
+    progress(CHECK, f"{len(flops)} flops, {len(spares)} of them spare flops with a tied clock, left out of the share")
+    progress(CHECK, f"{counted} flops counted, {gated} behind clock gates")
     for master, count in sources.most_common():
         progress(CHECK, f"{count} flops ungated, clocked from {master}")
 
@@ -85,8 +97,9 @@ def main():
                 handle.write(f"{flop}\t{master}\t{source}\n")
 
     results = Results(CHECK)
-    share = 100.0 * gated / len(flops)
-    results.figure("clock_gated_flops_pct", share, f"limit at least {GATED_LIMIT_PCT:.0f}", share >= GATED_LIMIT_PCT)
+    share = 100.0 * gated / counted
+    results.figure("clock_gated_flops_pct", share, f"limit at least {GATED_LIMIT_PCT:.0f}, {len(spares)} spare flops left out",
+                   share >= GATED_LIMIT_PCT)
     return results.finish()
 
 
