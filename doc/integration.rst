@@ -277,6 +277,82 @@ The Makefile builds the views from a clean checkout. None of them is committed.
    * - pin order
      - ``hfg_pins.csv``, the position of every signal pin in order along each edge (section `Pin order`_)
 
+Spare cells
+===========
+
+The block contains 532 spare cells for metal-only ECOs, in 28 clusters spread where the logic is placed.
+Every placed cell of the block lies within 55 um (Manhattan, from cell centre to cell centre) of a spare
+flop. Each cluster holds the cells below and one tie cell.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``icg``
+     - ``ICGx3_ASAP7_75t_L``
+     - 1
+   * - ``inv``, ``nand2``, ``nor2``
+     - ``INVx1_ASAP7_75t_L``, ``NAND2xp5_ASAP7_75t_L``, ``NOR2xp33_ASAP7_75t_L``
+     - 2 each
+   * - ``buf``, ``and2``, ``or2``
+     - ``BUFx2_ASAP7_75t_L``, ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``ao22``
+     - ``AOI21xp5_ASAP7_75t_L``, ``OAI21xp5_ASAP7_75t_L``, ``AOI22xp5_ASAP7_75t_L``, ``AO22x1_ASAP7_75t_L``
+     - 1 each
+   * - ``xor2``, ``xnor2``
+     - ``XOR2xp5_ASAP7_75t_L``, ``XNOR2xp5_ASAP7_75t_L``
+     - 1 each
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+
+The spares of cluster *NN* (01 to 28) are named ``spare_cNN_KIND_I``, for example ``spare_c07_nand2_1``
+and ``spare_c07_flop_2``. The cluster's tie cell ``spare_cNN_tie`` drives the net ``spare_cNN_lo``, which
+holds every input of the cluster's spares low, the clock, data, scan enable and scan inputs of the flops
+included. Every spare output is left open, and no spare is on a scan chain or a clock net.
+
+``make views`` writes the spares that are still free to ``build/hfg/views/hfg_spares.csv``. A spare is
+free while each of its inputs is on its cluster's tie net and its output is open, so a spare that an
+earlier ECO has taken is not listed. The first line of the file names the script and the DEF that it
+was made from, and the second line holds the column names.
+
+.. list-table:: Columns of ``hfg_spares.csv``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``instance``
+     - Instance name of the spare
+   * - ``cell``
+     - Its cell, which gives its kind
+   * - ``x``, ``y``
+     - Centre of the cell in um, from the die origin of the block's LEF
+   * - ``cluster``
+     - Cluster number, 01 to 28, whose tie net is ``spare_cNN_lo``
+
+To make a logic fix with spares, you change only the metal and via layers:
+
+#. Find the spare of the needed cell nearest to the cells that the fix connects to, by the Manhattan
+   distance from the ``x`` and ``y`` of the list.
+#. Take the inputs that the fix uses off the tie net ``spare_cNN_lo``. An unused input may stay on the
+   tie net only where a low input does not decide the output, as on a NOR2, OR2, XOR2, XNOR2 or the B
+   input of an AOI21. Otherwise connect it to a net that holds the value which passes the other inputs.
+#. Connect the inputs to the nets of their new drivers and the output to its loads. For a spare flop,
+   connect its clock pin to a leaf net of the tree of its clock, and leave its scan enable and scan
+   input on the tie net. The flop then stays off the scan chains.
+#. Route the changed nets only, and leave every other wire as it is. Then time the block again at both
+   corners, with hold, because the new wires and a flop's clock pin load the nets that they join.
+
+Note that the block's spare check (``make check-spares``) expects every spare to be free, so it fails on
+a layout in which an ECO has used spares.
+
 Gate-level simulation
 =====================
 

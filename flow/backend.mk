@@ -115,8 +115,14 @@ $(VIEWS)/hfg_%.lib: $(VIEWS)/hfg.spef $(VIEWS)/timing_func.sdc
 	@echo "flow: timing view at the $* corner"
 	$(call layout,flow/views.tcl,$@,DB_IN=$(BUILD)/11_final.odb SDC=$(VIEWS)/timing_func.sdc VIEW=timing \
 		CORNERS=$* SPEF=$(VIEWS)/hfg.spef)
+
+# free spare cells of the final layout, for metal-only ECOs
+$(VIEWS)/hfg_spares.csv: $(BUILD)/11_final.def scripts/spare_list.py scripts/check_spares.py
+	@echo "flow: spare cell list"
+	$(PYTHON) scripts/spare_list.py --def $< --output $@
+
 views: $(VIEWS)/hfg.lef $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_slow.lib $(VIEWS)/hfg_typical.lib $(VIEWS)/hfg_fast.lib \
-	views-sdc views-pins
+	$(VIEWS)/hfg_spares.csv views-sdc views-pins
 
 # pictures of the routed layout and of the clock tree
 $(BUILD)/10_eco.png $(BUILD)/10_eco_tree.png &: $(BUILD)/10_eco.def flow/layout_images.tcl
