@@ -280,9 +280,9 @@ The Makefile builds the views from a clean checkout. None of them is committed.
 Spare cells
 ===========
 
-The block contains 532 spare cells for metal-only ECOs, in 28 clusters spread where the logic is placed.
+The block contains 504 spare cells for metal-only ECOs, in 28 clusters spread where the logic is placed.
 Every placed cell of the block lies within 55 um (Manhattan, from cell centre to cell centre) of a spare
-flop. Each cluster holds the cells below and one tie cell.
+flop. Each cluster holds the 18 spares below and a tie cell.
 
 .. list-table:: Cells of one cluster
    :header-rows: 1

@@ -45,7 +45,7 @@ def main():
     if not rows:
         raise CheckError(f"{args.def_file} holds no free spare cell")
     if taken:
-        progress(SCRIPT, f"{len(taken)} spares are in use and left out, such as {sorted(taken)[:3]}")
+        progress(SCRIPT, f"left out {len(taken)} spares in use, such as {sorted(taken)[:3]}")
 
     # write the list by cluster
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
