@@ -778,6 +778,11 @@ module hfg_tb;
     int tag;
     int follower;
     int fill;
+    int spare;
+    int received;
+    int waiting;
+    int first_waiting;
+    bit forwarded[logic [39:0]];
     longint start;
     limit_cycles = 90000;
     host.wb_credits_init = 0;
@@ -1012,6 +1017,62 @@ module hfg_tb;
                    seen_direct_drops, seen_absent_drops, seen_race_forwards));
     if (seen_direct_drops == 0 || seen_absent_drops == 0 || seen_race_forwards == 0)
       fail("the writeback races were not all reached");
+
+    // A writeback leaving on TX marks only its own entry as sent. The lines are forwarded only after
+    // another entry's writeback has left, so each lookup finds an entry that saw that event while it
+    // was valid and unsent, and its drop-flagged answer must still wait for its own writeback.
+    // The credits that the gateway holds are spent first, with fresh lines.
+    note("full tracker, forwards after another entry's writeback has left");
+    host.wb_credit_return = 0;
+    spare = host.wb_credits_given - host.wb_received;
+    if (spare < 0 || spare > 400) fail($sformatf("gateway holds %0d writeback credits, expected 0 to 400", spare));
+    note($sformatf("%0d writeback credits to spend", spare));
+    make_pool(lines, spare + 36, -1, 2);
+    acquire(lines, 1);
+    tags.delete();
+    forwarded.delete();
+    foreach (lines[i]) void'(device.evict_line(lines[i]));
+    fill = 0;
+    start = cycle;
+    while (fill < 50) begin
+      @(posedge core_clk);
+      if (wb_valid && !wb_ready) fill++;
+      else fill = 0;
+      if (cycle - start > 5000) fail("tracker never filled");
+    end
+    first_waiting = -1;
+    start = cycle;
+    do begin
+      // Send one writeback, then forward every line whose writeback is still waiting
+      received = host.wb_received;
+      host.send_wb_credits(1);
+      while (host.wb_received == received) begin
+        @(posedge core_clk);
+        if (cycle - start > 20000) fail("writebacks not sent although their credits were returned");
+      end
+      waiting = 0;
+      foreach (lines[i]) begin
+        if (line_writeback.exists(lines[i]) && !writebacks[line_writeback[lines[i]]].sent) begin
+          waiting++;
+          if (!forwarded.exists(lines[i])) begin
+            tag = forward(lines[i], random_op());
+            if (tag >= 0) begin
+              forwarded[lines[i]] = 1;
+              tags.push_back(tag);
+            end
+          end
+        end
+      end
+      if (first_waiting < 0) first_waiting = waiting;
+      cycles(20);
+    end while (waiting != 0 || device.evictions.size() != 0);
+    wait_forwards_done();
+    note($sformatf("%0d forwards met unsent entries, %0d of them behind the first writeback sent", tags.size(),
+                   first_waiting));
+    if (first_waiting < 23)
+      fail($sformatf("only %0d unsent entries after the first writeback of a full tracker", first_waiting));
+
+    host.wb_credit_return = 1;
     pass();
   endtask
 
