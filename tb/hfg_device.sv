@@ -41,6 +41,7 @@ module hfg_device
     logic [39:0]  line;
     logic [511:0] data;
     bit           marker;
+    bit           rewrite;
   } eviction_t;
 
   typedef struct {
@@ -79,6 +80,7 @@ module hfg_device
   int          evict_percent = 0;
   int          max_requests = 8;
   int          max_evictions = 6;
+  bit          rewrite_unreported = 0;
   logic [39:0] pool[$];
 
   // Device state
@@ -106,6 +108,9 @@ module hfg_device
   logic [31:0] last_cmp_data = '0;
   real         snpreq_times[$];
   longint      grant_report_cycle = 0;
+  eviction_t   unreported[longint];
+  longint      unreported_serial[int];
+  longint      next_unreported = 0;
 
   initial begin
     snpreq_ready = 1'b0;
@@ -147,6 +152,7 @@ module hfg_device
     entry.line = line;
     entry.data = cache[line].data;
     entry.marker = 0;
+    entry.rewrite = 0;
     cache.delete(line);
     evictions.push_back(entry);
     hfg_ref_pkg::evicting[line] = 1;
@@ -157,6 +163,7 @@ module hfg_device
     entry.line = {$urandom, 8'h00};
     entry.data = random_data();
     entry.marker = 1;
+    entry.rewrite = 0;
     evictions.push_back(entry);
   endfunction
 
@@ -314,14 +321,24 @@ module hfg_device
 
   function automatic void writeback_taken();
     eviction_t entry = evictions.pop_front();
+    int number;
     if (entry.marker) begin
       marker_accepted();
       note("flush marker accepted, recovery ends");
     end else begin
       if (tracker_in_use() >= 32) fail("writeback accepted with 32 tracker entries in use");
-      void'(wb_accepted(entry.line, entry.data));
+      number = wb_accepted(entry.line, entry.data);
       hfg_ref_pkg::evicting.delete(entry.line);
-      set_adjust(entry.line, -1);
+
+      // Keep the line until its writeback-done report (rule D8)
+      if (rewrite_unreported) begin
+        unreported[next_unreported] = entry;
+        unreported_serial[number] = next_unreported;
+        next_unreported++;
+      end
+
+      // A line written back again gave up its way at its first acceptance
+      if (!entry.rewrite) set_adjust(entry.line, -1);
       foreach (snoops[i]) begin
         if (snoops[i].line == entry.line && snoops[i].wait_writeback) begin
           snoops[i].wait_writeback = 0;
@@ -335,6 +352,17 @@ module hfg_device
   // Flush after reset done: every held line, then the marker
   function automatic void flush();
     logic [39:0] lines[$];
+
+    // Write back again every line whose writeback-done report has not arrived, in acceptance order
+    foreach (unreported[serial]) begin
+      unreported[serial].rewrite = 1;
+      evictions.push_back(unreported[serial]);
+      hfg_ref_pkg::evicting[unreported[serial].line] = 1;
+    end
+    if (unreported.num() != 0) note($sformatf("%0d lines written back again after the reset", unreported.num()));
+    unreported.delete();
+    unreported_serial.delete();
+
     foreach (cache[line]) if (!line_request.exists(line)) lines.push_back(line);
     foreach (lines[i]) evict(lines[i]);
     queue_marker();
@@ -356,6 +384,10 @@ module hfg_device
       CMP_WB_DONE: begin
         if (data[27:8] != '0) fail($sformatf("writeback done report %h has nonzero fields", data));
         cmp_wb_done(data[7:0]);
+        if (unreported_serial.exists(int'(data[7:0]))) begin
+          unreported.delete(unreported_serial[int'(data[7:0])]);
+          unreported_serial.delete(int'(data[7:0]));
+        end
       end
       CMP_GRANT_INSTALLED: begin
         if (data[27:12] != '0) fail($sformatf("grant installed report %h has nonzero fields", data));

@@ -62,6 +62,7 @@ module hfg_host
   bit          reset_pending = 0;
   bit          auto_init = 1;
   bit          early_forward = 0;
+  bit          late_acks = 0;
   int          slot_gap_percent = 0;
   bit          acks_enabled = 1;
   int          ack_delay_min = 2;
@@ -76,6 +77,7 @@ module hfg_host
   // Host state
   pending_t    credited[$];
   pending_t    plain[$];
+  pending_t    late[$];
   ack_t        acks[$];
   bit          ack_lines[logic [39:0]];
   int          queued_lines[logic [39:0]];
@@ -325,8 +327,16 @@ module hfg_host
       plain.push_back(entry);
       early_forward = 0;
     end
+    if (auto_init) deliver_late_acks();
     if (auto_init) send_host_init();
     note("gateway credit initialization received");
+  endfunction
+
+  // Acknowledgments that home sent before a core reset reach the gateway after it. The gateway must ignore
+  // them until the host's credit initialization, so the reference model takes them as ignored messages.
+  function automatic void deliver_late_acks();
+    if (late.size() != 0) note($sformatf("%0d acknowledgments from before the core reset delivered", late.size()));
+    while (late.size() != 0) plain.push_back(late.pop_front());
   endfunction
 
   function automatic void send_host_init();
@@ -458,6 +468,24 @@ module hfg_host
 
   // Core reset: everything in flight is lost and credits start again
   function automatic void core_reset();
+    pending_t entry;
+
+    // Keep the acknowledgments in flight for a late delivery
+    if (late_acks) begin
+      foreach (plain[i]) begin
+        if (plain[i].action == ACT_WBACK) begin
+          entry = plain[i];
+          entry.action = ACT_IGNORED;
+          late.push_back(entry);
+        end
+      end
+      foreach (acks[i]) begin
+        entry.message = wback_message(acks[i].entry[4:0], acks[i].line);
+        entry.action = ACT_IGNORED;
+        late.push_back(entry);
+      end
+    end
+
     credited.delete();
     plain.delete();
     acks.delete();

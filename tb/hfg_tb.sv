@@ -1813,6 +1813,11 @@ module hfg_tb;
     longint start;
     logic [31:0] data;
     logic [39:0] early_lines[$];
+    logic [39:0] rewritten[$];
+    int old_entry[logic [39:0]];
+    int tags[$];
+    int same;
+    bit written;
     limit_cycles = 80000;
     bring_up();
     make_pool(pool, 160, -1, 0);
@@ -1881,6 +1886,81 @@ module hfg_tb;
       clear_counters();
       acquire(pool, 1);
     end
+
+    // Home acknowledged these writebacks before the core reset, and the acknowledgments reach the gateway
+    // after it. Every WbAck is ignored until the host's credit initialization, so the lines that the device
+    // writes back again keep their entries, first with the late WbAcks arriving after those lines have
+    // taken the same entries again, then with them arriving during the tag sweep.
+    note("evict every line, so that the flush after the reset holds only lines written back again");
+    foreach (pool[i]) void'(device.evict_line(pool[i]));
+    drain();
+    device.rewrite_unreported = 1;
+    host.late_acks = 1;
+    for (int round = 0; round < 2; round++) begin
+      note(round == 0 ? "acknowledgments from before a core reset arrive after their lines took the same entries"
+                      : "acknowledgments from before a core reset arrive during the tag sweep");
+      rewritten.delete();
+      old_entry.delete();
+      tags.delete();
+      for (int i = 0; i < 4; i++) rewritten.push_back(pool[4 * round + i]);
+      acquire(rewritten, 1);
+
+      // Hold the acknowledgments at home once the writebacks have arrived there
+      host.acks_enabled = 0;
+      foreach (rewritten[i]) if (!device.evict_line(rewritten[i])) fail("device could not evict its line");
+      start = cycle;
+      while (host.acks.size() < rewritten.size()) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000) fail("writebacks before the core reset never reached home");
+      end
+      foreach (rewritten[i]) old_entry[rewritten[i]] = writebacks[line_writeback[rewritten[i]]].entry;
+      host.auto_init = 0;
+      core_reset_pulse(40);
+      if (round == 1) host.deliver_late_acks();
+
+      // Wait until the lines have been written back again, then deliver the old acknowledgments
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        written = host.awaiting_host_init;
+        foreach (rewritten[i]) if (!line_writeback.exists(rewritten[i])) written = 0;
+        if (cycle - start > 2000) fail("lines not written back again after the core reset");
+      end while (!written);
+      cycles(4);
+      csr_expect(CSR_STATUS, 32'(rewritten.size()) << 8, 32'h0000_3F00,
+                 "STATUS tracker entries before the late acknowledgments");
+      if (round == 0) host.deliver_late_acks();
+      while (host.plain.size() != 0) @(posedge core_clk);
+      cycles(40);
+      csr_expect(CSR_STATUS, 32'(rewritten.size()) << 8, 32'h0000_3F00,
+                 "STATUS tracker entries after the late acknowledgments");
+
+      // Forward each line right behind the host's initialization, before its writeback reaches home
+      host.send_host_init();
+      foreach (rewritten[i]) tags.push_back(host.send_forward(rewritten[i], random_op()));
+      while (host.credited.size() != 0) @(posedge core_clk);
+      if (host.acks.size() != 0) fail("testbench forwarded a line after its writeback reached home");
+      host.auto_init = 1;
+      finish_core_reset();
+      csr_expect(CSR_ERROR, '0, '1, "ERROR after acknowledgments from before the core reset");
+      csr_expect(CSR_PROTOCOL_ERRORS, '0, '1, "PROTOCOL_ERRORS after acknowledgments from before the core reset");
+
+      // Each line must still match its entry, and its entry stays allocated until its own WbAck
+      foreach (tags[i]) wait_answered(tags[i]);
+      csr_expect(CSR_STATUS, 32'(rewritten.size()) << 8, 32'h0000_3F00,
+                 "STATUS tracker entries before the acknowledgments after the reset");
+      same = 0;
+      foreach (rewritten[i]) if (writebacks[line_writeback[rewritten[i]]].entry == old_entry[rewritten[i]]) same++;
+      note($sformatf("%0d of %0d lines written back again into the entry of a late acknowledgment", same,
+                     rewritten.size()));
+      if (round == 0 && same == 0) fail("no line was written back again into the entry of a late acknowledgment");
+      host.acks_enabled = 1;
+      drain();
+    end
+    host.late_acks = 0;
+    device.rewrite_unreported = 0;
+    acquire(pool, 1);
+
     device_activity(4, 3, 1);
     mix_running = 1;
     cycles(1500);
