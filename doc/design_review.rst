@@ -247,9 +247,9 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
        initialization arrives (Forecourt-HFG interface, section Resets, step 3), and the in-order link delivers
        any WbAck sent before the reset ahead of that initialization. The specification's section Entry clock
        now states it.
-     - No bench run drives a WbAck across a core reset (the host model drops its pending WbAcks at the reset),
-       and the testbench is locked in release 1.3.
-     - open: no test
+     - core_reset (WbAcks sent before the reset arrive after the device has written the same lines back again
+       into the same entries, and during the tag sweep)
+     - closed: bench of ``136481b``
    * - R27
      - The RX reset returns both Gray pointers to zero. A pointer at 6 changes two bits on the way, so the other
        side's synchronizer can read 1 or 7 for a cycle, and the core reads an old word again.
