@@ -778,6 +778,11 @@ module hfg_tb;
     int tag;
     int follower;
     int fill;
+    int spare;
+    int received;
+    int waiting;
+    int first_waiting;
+    bit forwarded[logic [39:0]];
     longint start;
     limit_cycles = 90000;
     host.wb_credits_init = 0;
@@ -1012,6 +1017,62 @@ module hfg_tb;
                    seen_direct_drops, seen_absent_drops, seen_race_forwards));
     if (seen_direct_drops == 0 || seen_absent_drops == 0 || seen_race_forwards == 0)
       fail("the writeback races were not all reached");
+
+    // A writeback leaving on TX marks only its own entry as sent. The lines are forwarded only after
+    // another entry's writeback has left, so each lookup finds an entry that saw that event while it
+    // was valid and unsent, and its drop-flagged answer must still wait for its own writeback.
+    // The credits that the gateway holds are spent first, with fresh lines.
+    note("full tracker, forwards after another entry's writeback has left");
+    host.wb_credit_return = 0;
+    spare = host.wb_credits_given - host.wb_received;
+    if (spare < 0 || spare > 400) fail($sformatf("gateway holds %0d writeback credits, expected 0 to 400", spare));
+    note($sformatf("%0d writeback credits to spend", spare));
+    make_pool(lines, spare + 36, -1, 2);
+    acquire(lines, 1);
+    tags.delete();
+    forwarded.delete();
+    foreach (lines[i]) void'(device.evict_line(lines[i]));
+    fill = 0;
+    start = cycle;
+    while (fill < 50) begin
+      @(posedge core_clk);
+      if (wb_valid && !wb_ready) fill++;
+      else fill = 0;
+      if (cycle - start > 5000) fail("tracker never filled");
+    end
+    first_waiting = -1;
+    start = cycle;
+    do begin
+      // Send one writeback, then forward every line whose writeback is still waiting
+      received = host.wb_received;
+      host.send_wb_credits(1);
+      while (host.wb_received == received) begin
+        @(posedge core_clk);
+        if (cycle - start > 20000) fail("writebacks not sent although their credits were returned");
+      end
+      waiting = 0;
+      foreach (lines[i]) begin
+        if (line_writeback.exists(lines[i]) && !writebacks[line_writeback[lines[i]]].sent) begin
+          waiting++;
+          if (!forwarded.exists(lines[i])) begin
+            tag = forward(lines[i], random_op());
+            if (tag >= 0) begin
+              forwarded[lines[i]] = 1;
+              tags.push_back(tag);
+            end
+          end
+        end
+      end
+      if (first_waiting < 0) first_waiting = waiting;
+      cycles(20);
+    end while (waiting != 0 || device.evictions.size() != 0);
+    wait_forwards_done();
+    note($sformatf("%0d forwards met unsent entries, %0d of them behind the first writeback sent", tags.size(),
+                   first_waiting));
+    if (first_waiting < 23)
+      fail($sformatf("only %0d unsent entries after the first writeback of a full tracker", first_waiting));
+
+    host.wb_credit_return = 1;
     pass();
   endtask
 
@@ -1752,6 +1813,11 @@ module hfg_tb;
     longint start;
     logic [31:0] data;
     logic [39:0] early_lines[$];
+    logic [39:0] rewritten[$];
+    int old_entry[logic [39:0]];
+    int tags[$];
+    int same;
+    bit written;
     limit_cycles = 80000;
     bring_up();
     make_pool(pool, 160, -1, 0);
@@ -1820,6 +1886,81 @@ module hfg_tb;
       clear_counters();
       acquire(pool, 1);
     end
+
+    // Home acknowledged these writebacks before the core reset, and the acknowledgments reach the gateway
+    // after it. Every WbAck is ignored until the host's credit initialization, so the lines that the device
+    // writes back again keep their entries, first with the late WbAcks arriving after those lines have
+    // taken the same entries again, then with them arriving during the tag sweep.
+    note("evict every line, so that the flush after the reset holds only lines written back again");
+    foreach (pool[i]) void'(device.evict_line(pool[i]));
+    drain();
+    device.rewrite_unreported = 1;
+    host.late_acks = 1;
+    for (int round = 0; round < 2; round++) begin
+      note(round == 0 ? "acknowledgments from before a core reset arrive after their lines took the same entries"
+                      : "acknowledgments from before a core reset arrive during the tag sweep");
+      rewritten.delete();
+      old_entry.delete();
+      tags.delete();
+      for (int i = 0; i < 4; i++) rewritten.push_back(pool[4 * round + i]);
+      acquire(rewritten, 1);
+
+      // Hold the acknowledgments at home once the writebacks have arrived there
+      host.acks_enabled = 0;
+      foreach (rewritten[i]) if (!device.evict_line(rewritten[i])) fail("device could not evict its line");
+      start = cycle;
+      while (host.acks.size() < rewritten.size()) begin
+        @(posedge core_clk);
+        if (cycle - start > 2000) fail("writebacks before the core reset never reached home");
+      end
+      foreach (rewritten[i]) old_entry[rewritten[i]] = writebacks[line_writeback[rewritten[i]]].entry;
+      host.auto_init = 0;
+      core_reset_pulse(40);
+      if (round == 1) host.deliver_late_acks();
+
+      // Wait until the lines have been written back again, then deliver the old acknowledgments
+      start = cycle;
+      do begin
+        @(posedge core_clk);
+        written = host.awaiting_host_init;
+        foreach (rewritten[i]) if (!line_writeback.exists(rewritten[i])) written = 0;
+        if (cycle - start > 2000) fail("lines not written back again after the core reset");
+      end while (!written);
+      cycles(4);
+      csr_expect(CSR_STATUS, 32'(rewritten.size()) << 8, 32'h0000_3F00,
+                 "STATUS tracker entries before the late acknowledgments");
+      if (round == 0) host.deliver_late_acks();
+      while (host.plain.size() != 0) @(posedge core_clk);
+      cycles(40);
+      csr_expect(CSR_STATUS, 32'(rewritten.size()) << 8, 32'h0000_3F00,
+                 "STATUS tracker entries after the late acknowledgments");
+
+      // Forward each line right behind the host's initialization, before its writeback reaches home
+      host.send_host_init();
+      foreach (rewritten[i]) tags.push_back(host.send_forward(rewritten[i], random_op()));
+      while (host.credited.size() != 0) @(posedge core_clk);
+      if (host.acks.size() != 0) fail("testbench forwarded a line after its writeback reached home");
+      host.auto_init = 1;
+      finish_core_reset();
+      csr_expect(CSR_ERROR, '0, '1, "ERROR after acknowledgments from before the core reset");
+      csr_expect(CSR_PROTOCOL_ERRORS, '0, '1, "PROTOCOL_ERRORS after acknowledgments from before the core reset");
+
+      // Each line must still match its entry, and its entry stays allocated until its own WbAck
+      foreach (tags[i]) wait_answered(tags[i]);
+      csr_expect(CSR_STATUS, 32'(rewritten.size()) << 8, 32'h0000_3F00,
+                 "STATUS tracker entries before the acknowledgments after the reset");
+      same = 0;
+      foreach (rewritten[i]) if (writebacks[line_writeback[rewritten[i]]].entry == old_entry[rewritten[i]]) same++;
+      note($sformatf("%0d of %0d lines written back again into the entry of a late acknowledgment", same,
+                     rewritten.size()));
+      if (round == 0 && same == 0) fail("no line was written back again into the entry of a late acknowledgment");
+      host.acks_enabled = 1;
+      drain();
+    end
+    host.late_acks = 0;
+    device.rewrite_unreported = 0;
+    acquire(pool, 1);
+
     device_activity(4, 3, 1);
     mix_running = 1;
     cycles(1500);
