@@ -5,6 +5,13 @@ source [file dirname [info script]]/backend_setup.tcl
 set_propagated_clock [all_clocks]
 set_backend_routing
 estimate_parasitics -placement
+
+# Read the constraints again on the estimated wires. The port budgets count from the register
+# pin nearest core_clk's mean arrival, and a pin chosen without wires arrived 13 ps early at FF,
+# so every input port in shift mode was repaired 13 ps too far (343 more hold buffers at the east
+# inputs of run 36).
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 
 # In shift mode every tree hangs on core_clk, and the RX capture and CSR registers, whose trees
