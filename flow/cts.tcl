@@ -463,14 +463,15 @@ if {[llength $delays]} {
 }
 puts [format "cts: %d buffers ahead of the cfg_clk mux; cfg_clk mean %.1f ps, core_clk mean %.1f ps" [llength $delays] $cfg_mean $core_mean]
 
-# Feed the test clock inputs of both muxes from a tap beside the root. In shift mode the RX capture
-# registers still arrive about 15 ps after core_clk's mean at the fast corner (run 17), because the
-# tap's wire to the mux at the west pin is long. A tap at the pin would cure that, but every
-# register that the RX tree launches would then lose as much hold, and core_clk's insertion rose
-# by 14 ps with the stub on its port net.
+# Feed the test clock inputs of both muxes from a tap at the core_clk pin, which leads the root by
+# about 26 ps at FF. In shift mode the rx_fclk tree hangs on that tap through its mux. With the tap
+# beside the root, the rx registers arrived 46 ps after core_clk's mean at FF, and the capture
+# registers' D pins, which the scan flop times even with scan_en high, took two hold buffers each
+# (514 in run 36). The tag column blocks the rows under the pin, so the tap lands beside it, and
+# its stub costs core_clk about 5 ps of insertion at SS.
 set tap [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] clock_test_tap]
-$tap setLocation {*}[$root getLocation]
-$tap setPlacementStatus PLACED
+lassign [pin_location core_clk] pin_x pin_y
+place_near $tap $pin_x [expr {$pin_y - 4.0}]
 [$tap findITerm A] connect $core_clk_net
 set tap_net [odb::dbNet_create $block clock_test_tap_net]
 $tap_net setSigType CLOCK
