@@ -96,13 +96,24 @@ if {[info exists ::env(VT_MARGIN)]} {
 # rounds at most.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set hold_cell HB2xp67_ASAP7_75t_$hold_cell_vt
+
+# Hold a scan input to a margin 2 ps smaller. The gap of about 3 ps between this timer and sign-off
+# lies on the long wires of the line paths, while a scan input is fed from a neighbouring register
+# over a few micrometres. The SLVT TX lane registers give those links 9 to 10 ps at FF, and the
+# full margin took 108 hold buffers there in run 36. Without them the worst link read 8.2 ps in
+# sign-off.
+set scan_hold_margin [expr {$hold_margin - 2.0}]
 for {set round 1} {$round <= 3} {incr round} {
     set pins {}
     foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin] {
         set pin [get_property $path endpoint]
-        if {![get_property $pin is_port]} {
-            lappend pins $pin
+        if {[get_property $pin is_port]} {
+            continue
         }
+        if {[string match */SI [get_full_name $pin]] && [get_property $path slack] >= $scan_hold_margin} {
+            continue
+        }
+        lappend pins $pin
     }
     if {![llength $pins]} {
         break
