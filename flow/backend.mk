@@ -27,11 +27,12 @@ $(BUILD)/cts.stamp: $(BUILD)/6_place.def $(BACKEND_COMMON) $(SHIFT_SDC) flow/cts
 $(BUILD)/7_cts.def: $(BUILD)/cts.stamp
 	@echo "flow: clock tree synthesis"
 	$(call layout,flow/cts.tcl,$(BUILD)/7_cts_func,DB_IN=$(BUILD)/6_place.odb SDC=$(FUNC_SDC) CTS_ARGS="$(CTS_ARGS)" \
-		VT_MARGIN=$(CTS_VT_MARGIN) \
+		VT_MARGIN=$(CTS_VT_MARGIN) CTS_HOLD_ARGS="$(CTS_HOLD_ARGS)" \
 		CHAINS_IN=$(BUILD)/5_stitch.chains)
 	@cp $(BUILD)/7_cts_func.chains $(BUILD)/7_cts.chains
 	@echo "flow: hold repair in shift mode"
-	$(call layout,flow/shift_hold.tcl,$(BUILD)/7_cts,DB_IN=$(BUILD)/7_cts_func.odb SDC=$(SHIFT_SDC) CORNERS=fast)
+	$(call layout,flow/shift_hold.tcl,$(BUILD)/7_cts,DB_IN=$(BUILD)/7_cts_func.odb SDC=$(SHIFT_SDC) CORNERS=fast \
+		SHIFT_HOLD_ARGS="$(SHIFT_HOLD_ARGS)")
 	$(call clock_reports,$(BUILD)/7_cts)
 cts: $(BUILD)/7_cts.def
 

@@ -605,7 +605,7 @@ foreach port [get_ports rx_lane*] {
     delay_port [get_name $port]
 }
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 {*}$::env(CTS_HOLD_ARGS)
 set_dont_use $hold_buffers
 
 # Mend slew and load once more, because a hold buffer put in front of a net with many loads

@@ -87,6 +87,7 @@ cells = [[] for _ in units]
 others = []
 macros = []
 clock_roots = []
+spare_clusters = {}
 for instance in top.each_inst():
     name = instance.property("name")
     master = instance.cell.name
@@ -103,11 +104,15 @@ for instance in top.each_inst():
     # the buffer insertion appends a number to the clock root's name
     if re.fullmatch(r"clock_root\d*", name):
         clock_roots.append(box.center())
+    spare = re.fullmatch(r"spare_c(\d+)_\w+", name)
+    if spare:
+        number = int(spare.group(1))
+        spare_clusters[number] = spare_clusters.get(number, pya.DBox()) + box
 for (label, _, _), boxes in zip(units, cells):
     print(f"floorplan_image: {len(boxes):6d} cells of {label}")
     if not boxes:
         raise RuntimeError(f"floorplan_image: no cell of {label}")
-print(f"floorplan_image: {len(others):6d} other cells, {len(macros)} SRAMs")
+print(f"floorplan_image: {len(others):6d} other cells, {len(macros)} SRAMs, {len(spare_clusters)} spare clusters")
 if not macros or len(clock_roots) != 1:
     raise RuntimeError(f"floorplan_image: {len(macros)} SRAMs and {len(clock_roots)} clock roots found")
 
@@ -177,7 +182,7 @@ while True:
     side = margin(max(rows["west"], rows["east"]))
 top_margin = margin(rows["north"])
 legend_top = top_margin + die.height() * scale + tick + 3 + line * rows["south"] + 8
-legend_rows = math.ceil((len(units) + 1) / 2)
+legend_rows = math.ceil((len(units) + 2) / 2)
 height = round(legend_top + (legend_rows + 1) * (line + 3) + 4)
 
 
@@ -293,10 +298,20 @@ painter.drawEllipse(pya.QPointF(x_of(root.x), y_of(root.y)), 4, 4)
 draw_text("clock root", x_of(root.x) + 8 + metrics.horizontalAdvance("clock root") / 2, y_of(root.y),
           backdrop=True)
 
+# mark the spare clusters, each a square with its number
+painter.setPen(pen("#000000", 1.2))
+painter.setBrush(pya.QBrush(pya.QColor("#ffff00")))
+for number, box in sorted(spare_clusters.items()):
+    centre = box.center()
+    painter.drawRect(pya.QRectF(x_of(centre.x) - 3, y_of(centre.y) - 3, 6, 6))
+    draw_text(str(number), x_of(centre.x) + 5 + metrics.horizontalAdvance(str(number)) / 2, y_of(centre.y),
+              backdrop=True)
+
 # write the legend and the die size under the die
 column = (width - 2 * side) / 2
 left = pya.QTextOption(pya.Qt.AlignLeft | pya.Qt.AlignVCenter)
-entries = [(label, colour) for label, colour, _ in units] + [("other cells", other_colour)]
+entries = [(label, colour) for label, colour, _ in units] + [("other cells", other_colour),
+                                                          ("spare cluster", "#ffff00")]
 for number, (label, colour) in enumerate(entries):
     x = side + (number % 2) * column
     y = legend_top + (number // 2) * (line + 3)

@@ -23,7 +23,7 @@ unset_dont_use $hold_buffers
 # Routing later takes up to about 21 ps from some of these paths (258 shift-mode misses at sign-off in
 # run 03). The ECO stage mends those on the routed wires, because a 25 ps margin here took 15,660
 # more hold buffers and 4 points of utilization in run 05.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 {*}$::env(SHIFT_HOLD_ARGS)
 set_dont_use $hold_buffers
 repair_design
 detailed_placement

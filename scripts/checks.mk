@@ -29,13 +29,19 @@ check_reset_x_command = $(PYTHON) scripts/check_reset_x.py
 check_reset_x_netlist_command = $(PYTHON) scripts/check_reset_x.py --netlist $(CHECK_SYNTH_NETLIST)
 check_gate_x_command = $(PYTHON) scripts/check_gate_x.py --netlist $(CHECK_NETLIST)
 check_tracker_gates_command = $(PYTHON) scripts/check_tracker_gates.py
+# The proof that a parked answer's hold term is never sampled in functional mode (mutant 6 of the
+# sign-off draw all), its cover, and the task with scan_en free, which must fail.
+check_parked_proof_command = ( mkdir -p build/checks/formal && for task in proof reach scan_open; do \
+	sby -f -d build/checks/formal/$$task tb/formal/hfg_fwd_table_parked.sby $$task > build/checks/formal/$$task.log 2>&1 \
+	|| { echo "parked proof: task $$task did not end as it must, see build/checks/formal/$$task.log"; exit 1; }; \
+	echo "parked proof: task $$task ended as it must"; done )
 check_spares_command = $(PYTHON) scripts/check_spares.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --settings flow/settings.tcl
 check_clock_trunk_command = $(PYTHON) scripts/check_clock_trunk.py --def $(CHECK_DEF) \
 	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 CHECKS := check_outline check_slvt check_clock_gating check_clock_tree check_rx_spread check_tx_window \
 	check_idle_power check_scan_shift check_scan_order check_reset_x check_reset_x_netlist report_instances check_gate_x \
-	check_tracker_gates check_clock_trunk check_spares
+	check_tracker_gates check_clock_trunk check_spares check_parked_proof
 
 .PHONY: checks test-checks $(subst _,-,$(CHECKS))
 

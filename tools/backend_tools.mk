@@ -11,3 +11,8 @@ DETAILED_ROUTE_ARGS :=
 # Hold repair at global routing mends only the ends that miss. By default the repair also pads ends
 # that meet hold narrowly, which took 2,030 buffers there and left the routed ECO almost nothing.
 GRT_HOLD_ARGS := -hold_missed_only
+
+# Hold repair at the clock tree stage, in the functional mode at both corners and in shift mode at
+# the fast corner: options beyond the margin
+CTS_HOLD_ARGS :=
+SHIFT_HOLD_ARGS :=
