@@ -13,6 +13,13 @@ switch $::env(VIEW) {
             error "views: name one corner in CORNERS for a timing view"
         }
         set corner [lindex $corners 0]
+
+        # Apply the timer settings that the tool set gives for the views, which keep their delay
+        # calculation on the sign-off timer's.
+        if {![info exists ::env(VIEW_TIMING_SETTINGS)]} {
+            error "views: VIEW_TIMING_SETTINGS names no file of timer settings for the timing views"
+        }
+        source $::env(VIEW_TIMING_SETTINGS)
         write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top $::env(OUT)
 
         # Mark the view's SRAM figures as estimates below its first line, because the SRAMs have

@@ -14,6 +14,11 @@ views-pins: $(VIEWS)/hfg_pins.csv
 # The typical view comes from the rule of the other corners, with CORNERS=typical.
 views-typical: $(VIEWS)/hfg_typical.lib
 
+# The timing views take the tool set's timer settings for them, and are written again when those
+# settings or the view script change.
+export VIEW_TIMING_SETTINGS := tools/views_timing.tcl
+$(foreach corner,$(LIBERTY_CORNERS),$(VIEWS)/hfg_$(corner).lib): flow/views.tcl $(VIEW_TIMING_SETTINGS)
+
 # Read each timing view back against the abstract, the netlist and the layout's port timing, and
 # keep the report beside the views. The timer sessions run a few at a time, one thread each.
 liberty-readback: $(foreach corner,$(LIBERTY_CORNERS),$(VIEWS)/hfg_$(corner).lib) $(VIEWS)/hfg.spef

@@ -29,13 +29,10 @@ EXPLAINED = [
     ("written|signoff", r"(core|cfg|rx)_rst_n", "input_max", 300.0,
      "the constraints bound each reset port by set_max_delay -ignore_clock_latency, which the view turns into "
      "a setup arc to the clock pin, so the view adds the reset synchronizer's clock insertion delay"),
-    ("written", r"snprsp_valid", "input_min", 8.0,
-     "the views are timed by the router, whose timer gives the AO32 gate on this port's shortest path to "
-     "u_snoop_if.answer_id[0] about 5 ps less delay at the slow corner than OpenSTA does"),
-    ("signoff", CORE_CLOCK_PORTS, ".*", 15.0,
-     "the view gives core_clk as one pin capacitance, which cannot show the resistance of the pin's long wire "
-     "to the clock root buffer, so the constraints' driver on core_clk is timed against another load than in "
-     "the layout and the view's core_clk figures come out late"),
+    ("signoff", CORE_CLOCK_PORTS, ".*", 10.0,
+     "the view gives core_clk as one pin capacitance, the whole of its net, while in the layout most of that "
+     "capacitance sits behind the resistance of the long wire from the pin to the clock root buffer, so the "
+     "constraints' driver on core_clk sees a heavier load in the view and the view's core_clk figures come out late"),
 ]
 MARKS = set("(){}:;,")
 

@@ -131,5 +131,31 @@ if ! grep -q "drivers have no parasitics" "$work/readback_net_renamed.log"; then
     failed=$((failed + 1))
 fi
 
+# Liberty views: the slow view with one east input renamed, against the LEF and the netlist, and the
+# typical view labelled as the slow one, against the layout's timing at the slow corner
+views=${HANDOFF_VIEWS:-build/hfg/views}
+rm -f "$work/liberty_pin_renamed.lib" "$work/liberty_typical_as_slow.lib"
+if [ -f "$views/hfg_slow.lib" ]; then
+    sed -f tests/cases/liberty_pin_renamed.sed "$views/hfg_slow.lib" > "$work/liberty_pin_renamed.lib"
+fi
+expect 1 liberty_pin_renamed $python scripts/liberty_readback.py --views "$views" --def "$tree_def" --corners slow \
+    --liberty "slow=$work/liberty_pin_renamed.lib" --no-timing --report "$work/liberty_pin_renamed.rpt" \
+    --work "$work/liberty_pin_renamed"
+if ! grep -q "^slow pins: FAIL" "$work/liberty_pin_renamed.rpt"; then
+    echo "test_checks: liberty_pin_renamed did not fail on the pins"
+    failed=$((failed + 1))
+fi
+if [ -f "$views/hfg_typical.lib" ]; then
+    sed -f tests/cases/liberty_typical_as_slow.sed "$views/hfg_typical.lib" > "$work/liberty_typical_as_slow.lib"
+fi
+expect 1 liberty_typical_as_slow $python scripts/liberty_readback.py --views "$views" --def "$tree_def" --corners slow \
+    --liberty "slow=$work/liberty_typical_as_slow.lib" --report "$work/liberty_typical_as_slow.rpt" \
+    --work "$work/liberty_typical_as_slow"
+if ! grep -q "^slow operating point: PASS" "$work/liberty_typical_as_slow.rpt" || \
+        ! grep -q "^slow timing, written: FAIL" "$work/liberty_typical_as_slow.rpt"; then
+    echo "test_checks: liberty_typical_as_slow did not fail on the timing alone"
+    failed=$((failed + 1))
+fi
+
 echo "test_checks: $passed failed as expected, $failed did not"
 test "$failed" -eq 0
