@@ -52,7 +52,7 @@ layout's, over the readback's 5 ps, so `make signoff` exits with an error on it.
 | Outputs known in a four-state netlist run, epoch initialized | none unknown | 0 unknown | 36, `304109f` |
 | Race tracker child gates inside the root gate | no violation | 0 (races, core reset runs) | 36, `304109f` |
 | Hand-off SDC read back on the hand-off SPEF, against sign-off | 1.0 ps | 8 rows within 0.05 ps | 37, `832d953` (release run) |
-| Liberty views read back against the layout | no difference beyond 5 ps unexplained | **failed: one port 5.1 ps (SS) and 5.6 ps (TT) off** | 37, `832d953` (release run) |
+| Liberty views read back against the layout | no difference beyond 5 ps unexplained | passed, within 0.7 ps without drivers except at the reset ports (release 1.3's views: one port 5.1 ps (SS) and 5.6 ps (TT) off) | 37's layout, views of `4db421e` |
 | Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed (one new mutant survivor listed) | 37, `832d953` (release run) (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
@@ -180,9 +180,11 @@ those of 1.1, 1.2 or 1.3.
   simulations start the netlist from random two-state values, as the sign-off gate simulation does.
 - The epoch bit is one bit wide, so a snoop left unanswered across two core resets looks current. The
   interface requires the device to answer every snoop of one epoch before the second reset ends.
-- The Liberty views model `core_clk` with one pin capacitance. With a driver on the pin they read
-  `core_clk` figures 5 to 13 ps late, because the long wire from the pin to the clock root has
-  resistance that a capacitance cannot show.
+- The Liberty views model `core_clk` with one pin capacitance, 17.0 fF, the whole net. In the layout
+  11.5 fF of it sits behind the 2.07 kOhm of the 116 um wire from the pin to the clock root buffer, so
+  with the BUFx4 of the hand-off constraints on the pin the views read `core_clk` figures up to 7.9 ps
+  late at SS (6.2 ps at TT, 5.1 ps at FF). A Liberty pin cannot show that resistance. The integration
+  notes, section Hand-off views, say which checks this makes pessimistic and which optimistic.
 - `fwd_per_cycle` reads exactly 1.0 in the workload run, and 0.997 to 1.001 over other seeds.
 - Two mutants survive the testbench: an in-flight entry's parked flag stuck at 0, which no port can
   show, because a parked entry's only later event, the table read, clears the flag either way; and,
