@@ -273,6 +273,30 @@ The Makefile builds the views from a clean checkout. None of them is committed.
    * - pin order
      - ``hfg_pins.csv``, the position of every signal pin in order along each edge (section `Pin order`_)
 
+Each Liberty view is written in a timer session of its own with only its corner loaded, from the
+functional constraints without driving cells, so that no arc contains the port driver. The timer takes
+the inputs of a gate one at a time, as sign-off does. Release 1.3's views timed inputs that carry one
+signal as switching together, which gave an OA33x2 behind ``snpreq_ready`` (A2 and A3 on one net) 8.1 ps
+more delay at SS, so those views read that port's setup 5.1 ps (SS) and 5.6 ps (TT) earlier than the
+layout.
+
+``make liberty-readback`` compares the pins of each view with the LEF and the netlist, and its port
+timing with the layout timed on the hand-off SPEF, under the functional constraints with and without
+their drivers. It writes ``liberty_readback.rpt`` and fails on a figure that differs by more than 5 ps
+unless the report gives the reason. On release 1.3's layout, without drivers, every figure agrees within
+0.7 ps at each corner except the reset ports. Their bound becomes a setup arc to the clock pin in the
+view, which then counts the reset synchronizer's clock insertion as well.
+
+With a driver on ``core_clk`` the views give the ``core_clk`` figures late. The view gives the pin as one
+capacitance, 17.0 fF, which is the whole net. In the layout 11.5 fF of it sits behind the 2.07 kOhm of the
+116 um wire from the pin to the clock root buffer, so a driver sees less load than the view shows. With
+the BUFx4 of the hand-off constraints the views read ``core_clk`` arrivals up to 7.9 ps late at SS, 6.2 ps
+at TT and 5.1 ps at FF. A BUFx12f gives up to 6.1 ps at SS. The error cuts both ways. Output arrivals
+and input hold read pessimistic, and input setup reads up to 5.9 ps optimistic at SS. Timed flat with the
+hand-off SPEF, the block shows the wire as it is.
+
+Spare cells
+===========
 
 The block contains 504 spare cells for metal-only ECOs, in 28 clusters spread where the logic is placed.
 Every placed cell of the block lies within 55 um (Manhattan, from cell centre to cell centre) of a spare
@@ -346,31 +370,7 @@ To make a logic fix with spares, you change only the metal and via layers:
 
 Note that the block's spare check (``make check-spares``) expects every spare to be free, so it fails on
 a layout in which an ECO has used spares.
-=======
-Each Liberty view is written in a timer session of its own with only its corner loaded, from the
-functional constraints without driving cells, so that no arc contains the port driver. The timer takes
-the inputs of a gate one at a time, as sign-off does. Release 1.3's views timed inputs that carry one
-signal as switching together, which gave an OA33x2 behind ``snpreq_ready`` (A2 and A3 on one net) 8.1 ps
-more delay at SS, so those views read that port's setup 5.1 ps (SS) and 5.6 ps (TT) earlier than the
-layout.
 
-``make liberty-readback`` compares the pins of each view with the LEF and the netlist, and its port
-timing with the layout timed on the hand-off SPEF, under the functional constraints with and without
-their drivers. It writes ``liberty_readback.rpt`` and fails on a figure that differs by more than 5 ps
-unless the report gives the reason. On release 1.3's layout, without drivers, every figure agrees within
-0.7 ps at each corner except the reset ports. Their bound becomes a setup arc to the clock pin in the
-view, which then counts the reset synchronizer's clock insertion as well.
-
-With a driver on ``core_clk`` the views give the ``core_clk`` figures late. The view gives the pin as one
-capacitance, 17.0 fF, which is the whole net. In the layout 11.5 fF of it sits behind the 2.07 kOhm of the
-116 um wire from the pin to the clock root buffer, so a driver sees less load than the view shows. With
-the BUFx4 of the hand-off constraints the views read ``core_clk`` arrivals up to 7.9 ps late at SS, 6.2 ps
-at TT and 5.1 ps at FF. A BUFx12f gives up to 6.1 ps at SS. The error cuts both ways. Output arrivals
-and input hold read pessimistic, and input setup reads up to 5.9 ps optimistic at SS. Timed flat with the
-hand-off SPEF, the block shows the wire as it is.
-
-Spare cells
-====
 Gate-level simulation
 =====================
 
