@@ -13,6 +13,8 @@ DETAILED_ROUTE_ARGS :=
 GRT_HOLD_ARGS := -hold_missed_only
 
 # Hold repair at the clock tree stage, in the functional mode at both corners and in shift mode at
-# the fast corner: options beyond the margin
-CTS_HOLD_ARGS :=
-SHIFT_HOLD_ARGS :=
+# the fast corner, mends only the ends that miss its margin too. With padding, shift mode took about 430
+# buffers for the writeback bus from wb_if to wb_buffer (run 39), whose ends met the 5 ps margin with
+# 9 ps at FF; the routed ECO holds every end to its own margin on the routed wires anyway.
+CTS_HOLD_ARGS := -hold_missed_only
+SHIFT_HOLD_ARGS := -hold_missed_only
