@@ -1306,8 +1306,11 @@ muxes' test inputs are taken off ``core_clk``, so that each clock gets a tree of
 ``rx_fclk``'s mux stands beside its pin, which keeps the capture registers' insertion delay short, and
 ``cfg_clk``'s amid the registers that it clocks. ``cfg_clk`` and ``core_clk`` are timed together, so the
 clock step puts buffers ahead of ``cfg_clk``'s mux until its registers' mean arrival is within 10 ps of
-``core_clk``'s at the slow corner. The test inputs are then fed from a buffer beside the root, so that in
-``shift`` the two trees start where the ``core_clk`` branches do.
+``core_clk``'s at the slow corner. The test inputs are then fed from a buffer at the ``core_clk`` pin, which
+the trunk reaches about 26 ps before the root at FF. In ``shift`` the two trees thus start early enough to
+offset the test tap, its wire to the mux at the ``rx_fclk`` pin and the mux itself. Release 1.3 fed them from
+a buffer beside the root, and the RX capture registers were then clocked 45.6 ps after ``core_clk``'s mean in
+``shift``. Their D inputs, which the scan cell times for hold in ``shift`` too, took 514 hold buffers.
 
 ``tx_fclk``
 -----------
@@ -1624,8 +1627,10 @@ written by someone other than the RTL's author. You choose a run with the plusar
        writebacks, writeback bursts racing forwards of the same lines, an acknowledged entry against a later
        forward, a grant report held back while its line is snooped, an eviction before the replacing grant
        with the tracker full, a forward behind a grant of another set (latency, ``FIGURE
-       grant_ahead_rx_to_snoop_cycles``) and of the same set (held until the report transfers), and a random
-       mix with frequent evictions
+       grant_ahead_rx_to_snoop_cycles``) and of the same set (held until the report transfers), a random
+       mix with frequent evictions, and, last, a tracker filled with unsent writebacks that the host lets
+       out one credit at a time, with the waiting forwards sent after each (a drop-flagged answer must not
+       leave before its own writeback; release 1.4, for mutant 110)
    * - stalls
      - Full in-flight table and RX queue with answers held and then given out of order, answers given one at
        a time from the highest entry down, parked absent answers meeting grants of one bank at L0,
@@ -1646,7 +1651,10 @@ written by someone other than the RTL's author. You choose a run with the plusar
        release
    * - core_reset
      - ``core_rst_n`` alone in mid-traffic with snoops outstanding and stale answers, a forward before the
-       host's credit initialization, recovery and the flush marker
+       host's credit initialization, recovery and the flush marker, and, last, WbAcks that home sent before
+       a core reset and delivers after it, after the same lines were written back again into the same
+       entries, in two rounds: ahead of the host's credit initialization and during the tag sweep; the
+       late WbAcks must free nothing (release 1.4, design review finding R26)
    * - core_reset_stopped
      - ``core_rst_n`` with ``rx_fclk`` stopped, so that no stale flit may be replayed
    * - cfg_reset
@@ -1654,6 +1662,16 @@ written by someone other than the RTL's author. You choose a run with the plusar
        cycle after it
    * - mix
      - A long random run with back-pressure on every channel and ``CREDIT_BATCH`` changing
+
+One mutant of the sign-off draw survives every run and is proved unobservable instead: mutant 6 of the
+draw ``all``, the hold term ``entry_parked && !read_here`` of in-flight entry 51 stuck at 0. Each entry's
+flags sit behind a clock gate that opens only on the entry's own events, and while an absent answer is
+parked the only such event is the table read that takes it, which clears the flag with or without the term.
+``tb/formal/hfg_fwd_table_parked.sby`` proves this by k-induction on the in-flight table alone, under the
+rules of its neighbours from sections Lookup pipeline and TX budget and throughput, which are assumed there
+and checked only by the bench. Its cover task reaches a parked answer that is read, and a task with
+``scan_en`` free must fail, since the term matters only while scan forces the gates open. ``make checks``
+runs all three (check ``check-parked-proof``).
 
 The protocol was model-checked in Murphi before the lookup and tracker RTL was written. ``make model`` runs
 the checks outside CI, and ``make -C model faults`` runs the variants, each of which drops one rule and must
