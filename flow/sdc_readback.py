@@ -10,13 +10,26 @@ from pathlib import Path
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 SETUP_ITEMS = ("setup", "recovery", "output_setup")
 HOLD_ITEMS = ("hold", "removal", "output_hold")
+OTHER_ITEMS = ("pulse_width", "min_period")
 
 # Warnings that the libraries and the netlist give before the constraints are read: Liberty
-# timing groups on output pins, and fill and tap cells, which have no timing view.
+# timing groups on output pins, and fill and tap cells, which have no timing view. The reference
+# session runs in OpenROAD, which writes its messages in another form.
 ACCEPTED_BEFORE = (
-    re.compile(r"^Warning 1212: .*timing group from output port\.$"),
+    re.compile(r"^(Warning 1212:|\[WARNING STA-1212\]) .*timing group from output port\.$"),
     re.compile(r"^Warning 198: .*module (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(R|L|SL) not found\."),
+    re.compile(r"^\[WARNING ORD-2011\] LEF master (FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_(R|L|SL) has no liberty cell\.$"),
 )
+# The flow's constraints ask for clock arrivals while they are read, and the timer then warns that
+# core_clk and rx_fclk have no common period, as in sign-off's own session. Every path between the
+# two is bounded by set_max_delay, so the warning is accepted.
+ACCEPTED_AFTER = (
+    re.compile(r"^(Warning 1010:|\[WARNING STA-1010\]) No common period was found between clocks core_clk and rx_fclk\.$"),
+)
+MESSAGE = re.compile(r"^(Warning|Error)\b|^\[(WARNING|ERROR)\b")
+ITEM_TEXT = re.compile(r"^(-?[0-9.eE+-]+) ns \([^)]*\), (\S+) to (\S+)$")
+# The items give four or five significant digits.
+ITEM_ROUNDING_NS = 0.0005
 CONSTRAINTS_MARK = "readback: reading the constraints"
 DONE_MARK = "readback: done"
 ANNOTATION_MARK = "readback: parasitic annotation"
@@ -74,8 +87,8 @@ def check_log(path):
         if line == CONSTRAINTS_MARK:
             reading_constraints = True
             continue
-        if re.match(r"^(Warning|Error)\b", line):
-            accepted = not reading_constraints and any(pattern.match(line) for pattern in ACCEPTED_BEFORE)
+        if MESSAGE.match(line):
+            accepted = any(pattern.match(line) for pattern in (ACCEPTED_AFTER if reading_constraints else ACCEPTED_BEFORE))
             if not accepted:
                 faults.append(f"{path} line {number}: {line}")
     if not reading_constraints:
@@ -89,16 +102,24 @@ def check_log(path):
 
 
 def read_results(paths):
-    """Return {(mode, corner, check): (slack_ps, startpoint, endpoint)} from the session results."""
-    results = {}
+    """Return ({(mode, corner, group, kind): (slack_ps, startpoint, endpoint)}, {(mode, group): (direction,
+    ports)}) from the session results, in the order that the sessions wrote them."""
+    slacks = {}
+    groups = {}
     for path in paths:
         for line in Path(path).read_text().splitlines():
             fields = line.split()
-            if len(fields) != 6:
+            if len(fields) == 8 and fields[0] == "slack":
+                mode, corner, group, kind, slack, start, end = fields[1:]
+                try:
+                    slacks[(mode, corner, group, kind)] = (float(slack), start, end)
+                except ValueError:
+                    raise ValueError(f"{path}: cannot read the slack in '{line}'") from None
+            elif len(fields) >= 5 and fields[0] == "ports" and fields[3] in ("input", "output"):
+                groups[(fields[1], fields[2])] = (fields[3], set(fields[4:]))
+            else:
                 raise ValueError(f"{path}: cannot read '{line}'")
-            mode, corner, check, slack, start, end = fields
-            results[(mode, corner, check)] = (float(slack), start, end)
-    return results
+    return slacks, groups
 
 
 def sha256(path):
@@ -135,90 +156,159 @@ def load_signoff(report_path, layout, constraints):
     return report, ""
 
 
-def signoff_path(report, mode, corner, check):
-    """Return the path of the sign-off item with the least slack of the row, or an empty string."""
-    kinds = SETUP_ITEMS if check == "setup" else HOLD_ITEMS
-    worst = None
+def signoff_rows(report, groups, mode, corner, kind):
+    """Return {group: (slack_ps, startpoint, endpoint)} for the rows of one mode, corner and kind whose
+    figure the sign-off report gives. The figure is the worst of all paths. Each item names the worst
+    path of one kind of check, so an output group has sign-off's figure where the output item ends in
+    it, the register paths where the least of the register items runs between registers, and an input
+    group only where it holds the worst path of all, because an input can also reach an output."""
+    figure = report.get("figures", {}).get(f"{kind}_slack_{mode}_{CORNER_NAMES[corner]}_ns")
+    if not isinstance(figure, (int, float)):
+        return {}
+    rows = {"all": (figure * 1000.0, "", "")}
+    kinds = SETUP_ITEMS if kind == "setup" else HOLD_ITEMS
+    items = {}
     for item in report.get("checks", {}).get("slack", {}).get("items", []):
-        kind, _, rest = item.get("name", "").partition("/")
-        if kind in kinds and rest == f"{mode}/{CORNER_NAMES[corner]}":
-            match = re.match(r"^(-?[0-9.eE+-]+) ns \([^)]*\), (.*)$", item.get("text", ""))
-            if match and (worst is None or float(match.group(1)) < worst[0]):
-                worst = (float(match.group(1)), match.group(2))
-    return worst[1] if worst else ""
+        item_kind, _, rest = item.get("name", "").partition("/")
+        if rest != f"{mode}/{CORNER_NAMES[corner]}" or item_kind in OTHER_ITEMS:
+            continue
+        match = ITEM_TEXT.match(item.get("text", ""))
+        if item_kind not in SETUP_ITEMS + HOLD_ITEMS or not match:
+            return rows
+        if item_kind in kinds:
+            items[item_kind] = (float(match.group(1)), match.group(2), match.group(3))
+    if not items:
+        return rows
+    worst = min(items.values())
+    if abs(worst[0] - figure) > ITEM_ROUNDING_NS:
+        return rows
+    rows["all"] = (figure * 1000.0, worst[1], worst[2])
+    output = items.get(kinds[2])
+    for (group_mode, group), (direction, ports) in groups.items():
+        if group_mode != mode:
+            continue
+        if direction == "input" and worst[1] in ports:
+            rows[group] = rows["all"]
+        if direction == "output" and output and output[2] in ports:
+            rows[group] = (output[0] * 1000.0, output[1], output[2])
+    internal = [items[item_kind] for item_kind in kinds[:2] if item_kind in items]
+    if internal and all("/" in name for name in min(internal)[1:]):
+        rows["registers"] = (min(internal)[0] * 1000.0, *min(internal)[1:])
+    return rows
+
+
+def row_order(results):
+    """Return the keys of the results by mode, corner, group in the sessions' order, and kind."""
+    groups = []
+    for key in results:
+        if key[2] not in groups:
+            groups.append(key[2])
+    order = {"func": 0, "shift": 1, "slow": 0, "fast": 1, "setup": 0, "hold": 1}
+    return sorted(results, key=lambda key: (order.get(key[0], 2), key[0], order.get(key[1], 2), key[1],
+                                            groups.index(key[2]), order.get(key[3], 2)))
+
+
+def table(header, rows, text_columns):
+    """Return the lines of a plain table, with the columns after the text columns set to the right."""
+    widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header) - 1)]
+    lines = []
+    for row in [header, *rows]:
+        cells = [row[column].ljust(widths[column]) if column < text_columns else row[column].rjust(widths[column])
+                 for column in range(len(header) - 1)]
+        lines.append("  ".join(cells + [row[-1]]).rstrip())
+    return lines
 
 
 def write_report(arguments):
-    results = read_results(arguments.results)
+    handoff, groups = read_results(arguments.handoff)
+    reference, reference_groups = read_results(arguments.reference)
     report, reason = load_signoff(arguments.signoff, arguments.layout, arguments.constraints)
-    figures = report.get("figures", {}) if report else {}
+    faults = []
+    if report is None:
+        faults.append(f"The reference sessions cannot be checked against sign-off: {reason}.")
+    for key in sorted(set(groups) | set(reference_groups)):
+        if groups.get(key) != reference_groups.get(key):
+            faults.append(f"The {key[1]} group of {key[0]} has other ports in the hand-off readback than in the "
+                          "reference session.")
 
     rows = []
+    checks = []
     paths = []
-    compared = 0
-    far = 0
-    order = {"func": 0, "shift": 1, "slow": 0, "fast": 1, "setup": 0, "hold": 1}
-    for mode, corner, check in sorted(results, key=lambda key: [order.get(word, 2) for word in key] + list(key)):
-        slack, start, end = results[(mode, corner, check)]
-        paths.append(f"{mode:6} {corner:6} {check:6} readback  {start} to {end}")
-        figure = figures.get(f"{check}_slack_{mode}_{CORNER_NAMES[corner]}_ns")
-        if report is None:
-            status = f"not compared, {reason}"
-            rows.append((mode, corner, check, f"{slack:.1f}", "-", "-", status))
+    for key in row_order({**reference, **handoff}):
+        mode, corner, group, kind = key
+        found = handoff.get(key)
+        timer = reference.get(key)
+        signoff = signoff_rows(report, reference_groups, mode, corner, kind).get(group) if report else None
+        label = [mode, corner, group, kind]
+        if found is None or timer is None:
+            side = "hand-off readback" if found is None else "reference session"
+            rows.append((*label, f"{found[0]:.2f}" if found else "-", f"{timer[0]:.2f}" if timer else "-", "-", "-",
+                         f"missing in the {side}"))
+            faults.append(f"{mode} {corner} {group} {kind}: no row in the {side}.")
             continue
-        if figure is None:
-            status = "not compared, the sign-off report has no figure for this row"
-            rows.append((mode, corner, check, f"{slack:.1f}", "-", "-", status))
-            continue
-        signoff_ps = figure * 1000.0
-        compared += 1
-        status = "compared"
-        if abs(slack - signoff_ps) > arguments.limit:
+        source, expected = ("sign-off", signoff) if signoff else ("timer", timer)
+        difference = round(found[0] - expected[0], 2) + 0.0
+        status = "within limit"
+        if abs(difference) > arguments.limit:
             status = f"differs by more than {arguments.limit:g} ps"
-            far += 1
-        rows.append((mode, corner, check, f"{slack:.1f}", f"{signoff_ps:.1f}", f"{slack - signoff_ps:+.1f}", status))
-        text = signoff_path(report, mode, corner, check)
-        if text:
-            paths.append(f"{'':20} sign-off  {text}")
+            faults.append(f"{mode} {corner} {group} {kind}: the hand-off constraints read {difference:+.2f} ps "
+                          f"from the {source} reference.")
+        rows.append((*label, f"{found[0]:.2f}", f"{expected[0]:.2f}", f"{difference:+.2f}", source, status))
+        paths.append(f"{mode:6} {corner:5} {group:13} {kind:6} hand-off   {found[1]} to {found[2]}")
+        paths.append(f"{'':34}reference  {timer[1]} to {timer[2]}")
+        if signoff:
+            gap = round(timer[0] - signoff[0], 2) + 0.0
+            agrees = abs(gap) <= arguments.limit
+            checks.append((*label, f"{timer[0]:.2f}", f"{signoff[0]:.2f}", f"{gap:+.2f}",
+                           "within limit" if agrees else f"differs by more than {arguments.limit:g} ps"))
+            if not agrees:
+                faults.append(f"{mode} {corner} {group} {kind}: the reference session reads {gap:+.2f} ps from "
+                              "sign-off.")
+            if signoff[1]:
+                paths.append(f"{'':34}sign-off   {signoff[1]} to {signoff[2]}")
 
-    header = ("mode", "corner", "check", "readback (ps)", "sign-off (ps)", "difference (ps)", "status")
-    widths = [max(len(row[column]) for row in [header, *rows]) for column in range(len(header) - 1)]
     lines = [
         "# Generated by flow/sdc_readback.py from the readback sessions and the sign-off report",
         "",
-        "Worst setup and hold slack of the hand-off constraints of each mode and corner, each file read back",
-        "at its own corner on the hand-off netlist and parasitics in a timer session of its own, against the",
-        "sign-off command's figures, and the drivers of each session that the parasitics leave out.",
-        f"sign-off report: {arguments.signoff}",
+        "Worst setup and hold slack of all paths, of the register paths and of each port budget group, with the",
+        "hand-off constraints of each mode and corner read back at their own corner on the hand-off netlist and",
+        "parasitics. The reference is the sign-off command's figure where its report gives it: the worst of all",
+        "paths, the register paths and an output group where sign-off's worst path of their kind of check lies",
+        "in them, and an input group where the worst path of all does. Every other row takes its reference from",
+        "a timer session on the same netlist and parasitics with the flow's own constraints, which resolve the",
+        "port budgets from the clock tree at that corner alone, as sign-off does.",
+        f"sign-off report: {arguments.signoff}" + ("" if report else f" (not used: {reason})"),
+        f"limit: {arguments.limit:g} ps",
         "",
     ]
-    for row in [header, *rows]:
-        cells = [row[column].rjust(widths[column]) if column >= 3 else row[column].ljust(widths[column])
-                 for column in range(len(header) - 1)]
-        lines.append("  ".join(cells + [row[-1]]).rstrip())
+    header = ("mode", "corner", "group", "kind", "hand-off (ps)", "reference (ps)", "difference (ps)",
+              "reference from", "status")
+    lines += table(header, rows, 4)
+    lines += ["", "Reference sessions against sign-off, on the rows that sign-off gives"]
+    header = ("mode", "corner", "group", "kind", "timer (ps)", "sign-off (ps)", "difference (ps)", "status")
+    lines += table(header, checks, 4) if checks else ["none"]
     lines += ["", "Worst paths", *paths]
 
     # parasitic annotation of each session, from the log beside its result
     lines += ["", "Parasitic annotation of the hand-off netlist"]
-    unannotated = []
-    for path in arguments.results:
-        log = Path(path).with_suffix(".log")
-        try:
-            faults, figures = annotation_faults(log, log.read_text().splitlines())
-        except OSError as error:
-            faults, figures = [f"cannot read {log}: {error}"], ""
-        lines.append(f"{Path(path).stem:12} {figures or 'not read'}")
-        unannotated += faults
+    for role, results in (("hand-off", arguments.handoff), ("reference", arguments.reference)):
+        for path in results:
+            log = Path(path).with_suffix(".log")
+            try:
+                annotation, figures = annotation_faults(log, log.read_text().splitlines())
+            except OSError as error:
+                annotation, figures = [f"cannot read {log}: {error}"], ""
+            lines.append(f"{role:10} {Path(path).stem:12} {figures or 'not read'}")
+            faults += annotation
 
-    if compared < len(rows):
-        lines += ["", f"{len(rows) - compared} of {len(rows)} rows were not compared with sign-off."]
-    if far:
-        lines += ["", f"{far} rows differ from sign-off by more than {arguments.limit:g} ps."]
-    if unannotated:
-        lines += ["", *unannotated]
+    lines += ["", f"{len(rows)} rows, {sum(row[7] == 'sign-off' for row in rows)} of them against sign-off."]
+    if faults:
+        lines += [f"{len(faults)} faults:", *faults]
+    else:
+        lines += ["Every row is within the limit."]
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if far or compared < len(rows) or unannotated else 0
+    return 1 if faults else 0
 
 
 def main():
@@ -230,9 +320,12 @@ def main():
     report.add_argument("--signoff", required=True, help="the sign-off command's report.json")
     report.add_argument("--layout", required=True, help="the final DEF that the sign-off report must name")
     report.add_argument("--constraints", nargs="+", required=True, help="the project's SDC files")
-    report.add_argument("--limit", type=float, required=True, help="largest difference from sign-off, in ps")
+    report.add_argument("--limit", type=float, required=True, help="largest difference from the reference, in ps")
     report.add_argument("--out", required=True)
-    report.add_argument("results", nargs="+")
+    report.add_argument("--reference", nargs="+", required=True,
+                        help="results of the sessions with the flow's own constraints")
+    report.add_argument("--handoff", nargs="+", required=True,
+                        help="results of the sessions with the hand-off constraints")
     arguments = parser.parse_args()
 
     if arguments.command == "check":

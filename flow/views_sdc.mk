@@ -5,6 +5,7 @@ VIEW_CORNERS := slow fast
 VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_SDCS := $(foreach run,$(VIEW_RUNS),$(VIEWS)/hfg_$(run).sdc)
 READBACK := $(BUILD)/readback
+READBACK_REFERENCE := $(BUILD)/readback_reference
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 SIGNOFF_REPORT ?= $(BUILD)/signoff/report.json
 # Port hold figures moved by up to 1.9 ps between register pins near the mean clock arrival (runs 25
@@ -48,24 +49,50 @@ views-sdc: $(VIEW_SDCS) $(VIEWS)/timing_func.sdc
 # hand-off netlist and parasitics, and fail on any driver without parasitics and on any warning once
 # the constraints are being read. READBACK_SDC and READBACK_SPEF read other files in place of the
 # corner's constraints or the parasitics, such as edited copies, best with a READBACK folder of their
-# own.
+# own. The port budget groups are read from the flow's own constraints of the mode.
+run_sdc = $(call mode_sdc,$(call run_mode,$(1)))
+readback_libs = $(if $(filter slow,$(call run_corner,$(1))),$(SLOW_LIBS),$(FAST_LIBS)) $(SRAM_LIBS)
+$(foreach corner,$(VIEW_CORNERS),$(READBACK)/func_$(corner).result $(READBACK_REFERENCE)/func_$(corner).result): $(FUNC_SDC)
+$(foreach corner,$(VIEW_CORNERS),$(READBACK)/shift_$(corner).result $(READBACK_REFERENCE)/shift_$(corner).result): $(SHIFT_SDC)
 $(READBACK)/%.result: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_%.sdc flow/sdc_readback.tcl flow/sequential_library.tcl \
 		flow/sdc_readback.py
 	@mkdir -p $(@D)
 	@echo "flow: readback of the $(call run_mode,$*) constraints at the $(call run_corner,$*) corner"
-	@MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) TOP=hfg NETLIST=$(VIEWS)/hfg.v SPEF=$(or $(READBACK_SPEF),$(VIEWS)/hfg.spef) \
-		SDC=$(or $(READBACK_SDC),$(VIEWS)/hfg_$*.sdc) RESULT=$@ LIB_COPIES=$(abspath $(READBACK))/lib_$* \
-		LIBS="$(if $(filter slow,$(call run_corner,$*)),$(SLOW_LIBS),$(FAST_LIBS)) $(SRAM_LIBS)" \
-		sta -no_splash -threads 1 -exit flow/sdc_readback.tcl > $(READBACK)/$*.log 2>&1 \
-		|| { grep -v '^Warning 1212' $(READBACK)/$*.log | tail -20; exit 1; }
-	@python3 flow/sdc_readback.py check $(READBACK)/$*.log
-	@grep '^readback: worst' $(READBACK)/$*.log
+	@MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) ROLE=handoff TOP=hfg NETLIST=$(VIEWS)/hfg.v \
+		SPEF=$(or $(READBACK_SPEF),$(VIEWS)/hfg.spef) SDC=$(or $(READBACK_SDC),$(VIEWS)/hfg_$*.sdc) \
+		GROUPS_SDC=$(call run_sdc,$*) RESULT=$@ LIB_COPIES=$(abspath $(@D))/lib_$* LIBS="$(call readback_libs,$*)" \
+		sta -no_splash -threads 1 -exit flow/sdc_readback.tcl > $(@D)/$*.log 2>&1 \
+		|| { grep -v '^Warning 1212' $(@D)/$*.log | tail -20; python3 flow/sdc_readback.py check $(@D)/$*.log; exit 1; }
+	@python3 flow/sdc_readback.py check $(@D)/$*.log
+	@grep '^readback: .* ps, ' $(@D)/$*.log
 
-# Set the worst slacks beside the sign-off command's figures of the same layout and constraints,
-# and fail where they differ by more than the limit. The report is written again on every call, so
-# that a later sign-off run is taken in.
-$(VIEWS)/sdc_readback.rpt: $(foreach run,$(VIEW_RUNS),$(READBACK)/$(run).result) FORCE
+# The reference sessions time the same netlist and parasitics with the flow's own constraints, which
+# resolve the port budgets from the clock tree at the one corner loaded, as sign-off does. They run
+# in OpenROAD with the cells' and SRAMs' LEF, because the clock arrival procedure leaves the SRAMs out
+# of the mean only where it knows them as macros. In OpenSTA alone it counted them and picked another
+# core_clk pin than sign-off at FF, which read the east port hold 0.6 ps off on run 37's layout.
+READBACK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(patsubst %.lib,%.lef,$(subst /lib/NLDM/,/lef/,$(SRAM_LIBS)))
+$(READBACK_REFERENCE)/%.result: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef flow/sdc_readback.tcl flow/sequential_library.tcl \
+		flow/sdc_readback.py
+	@mkdir -p $(@D)
+	@echo "flow: reference timing of the $(call run_mode,$*) mode at the $(call run_corner,$*) corner"
+	@MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) ROLE=reference TOP=hfg NETLIST=$(VIEWS)/hfg.v \
+		SPEF=$(VIEWS)/hfg.spef SDC=$(call run_sdc,$*) GROUPS_SDC=$(call run_sdc,$*) RESULT=$@ \
+		LIB_COPIES=$(abspath $(@D))/lib_$* LIBS="$(call readback_libs,$*)" LEFS="$(READBACK_LEFS)" \
+		openroad -no_splash -threads 1 -exit flow/sdc_readback.tcl > $(@D)/$*.log 2>&1 \
+		|| { grep -v 'STA-1212' $(@D)/$*.log | tail -20; python3 flow/sdc_readback.py check $(@D)/$*.log; exit 1; }
+	@python3 flow/sdc_readback.py check $(@D)/$*.log
+	@grep '^readback: .* ps, ' $(@D)/$*.log
+
+# Set each row beside its reference and fail where they differ by more than the limit, where a row
+# is missing on either side, or where the reference sessions miss sign-off's own figures. The report
+# is written again on every call, so that a later sign-off run is taken in.
+$(VIEWS)/sdc_readback.rpt: $(foreach run,$(VIEW_RUNS),$(READBACK)/$(run).result $(READBACK_REFERENCE)/$(run).result) FORCE
 	@python3 flow/sdc_readback.py report --signoff $(SIGNOFF_REPORT) --layout $(BUILD)/11_final.def \
-		--constraints $(FUNC_SDC) $(SHIFT_SDC) --limit $(READBACK_LIMIT_PS) --out $@ $(filter %.result,$^)
+		--constraints $(FUNC_SDC) $(SHIFT_SDC) --limit $(READBACK_LIMIT_PS) --out $@ \
+		--reference $(foreach run,$(VIEW_RUNS),$(READBACK_REFERENCE)/$(run).result) \
+		--handoff $(foreach run,$(VIEW_RUNS),$(READBACK)/$(run).result)
 
 sdc-readback: $(VIEWS)/sdc_readback.rpt

@@ -55,18 +55,35 @@ test-checks:
 	scripts/test_checks.sh $(CHECK_DEF) $(CHECK_NETLIST)
 
 # Bad inputs of the hand-off constraint readback: a port that matches nothing, the fast corner's
-# functional file with the slow corner's reference pins, which must miss sign-off by more than the
-# readback limit (hold at FF read 2.8 ps under sign-off on run 25 and 2.0 ps on run 30, but the same
-# as sign-off on run 37, whose worst paths do not count from a port budget), and the fast file with
-# every core_clk budget counted from the race tracker's root gate, about 110 ps ahead of the mean. The cases
-# read the hand-off views as they stand (make -o), so that a case never starts the layout flow.
+# functional file with the slow corner's reference pins, and the fast file with every core_clk budget
+# counted from the race tracker's root gate, about 110 ps ahead of the mean. The two edited files must
+# miss their reference in some port budget group by more than the readback limit. On run 37's layout,
+# whose worst paths count from no port budget, the east port setup missed by 2.8 and 107.6 ps. The
+# cases read the hand-off views as they stand (make -o), so that a case never starts the layout flow.
 READBACK_CASES := $(dir $(BUILD))checks/tests/readback
 readback_case = $(MAKE) --no-print-directory -s $(foreach view,$(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEW_SDCS),-o $(view)) \
 	READBACK=$(READBACK_CASES)/$(1) READBACK_SDC=$(2) $(READBACK_CASES)/$(1)/$(3).result
 
+# Read back an edited fast functional file, $(READBACK_CASES)/NAME.sdc, and fail unless one of its rows
+# misses the reference.
+define readback_edited
+@$(call readback_case,$(1),$(READBACK_CASES)/$(1).sdc,func_fast) > $(READBACK_CASES)/$(1).log 2>&1 \
+	|| { echo "test_checks: readback_$(1) did not read back, see $(READBACK_CASES)/$(1).log"; exit 1; }
+@if python3 flow/sdc_readback.py report --signoff $(SIGNOFF_REPORT) --layout $(BUILD)/11_final.def \
+		--constraints $(FUNC_SDC) $(SHIFT_SDC) --limit $(READBACK_LIMIT_PS) --out $(READBACK_CASES)/$(1).rpt \
+		--reference $(READBACK_REFERENCE)/func_fast.result --handoff $(READBACK_CASES)/$(1)/func_fast.result \
+		>> $(READBACK_CASES)/$(1).log 2>&1; then \
+	echo "test_checks: readback_$(1) passed, expected a failure"; exit 1; fi
+@grep -E '^func +fast +[a-z_]+ +(setup|hold) .* differs by more than' $(READBACK_CASES)/$(1).rpt | sed 's/^/    /'
+@grep -q "the hand-off constraints read" $(READBACK_CASES)/$(1).rpt \
+	|| { echo "test_checks: readback_$(1) failed for another reason, see $(READBACK_CASES)/$(1).log"; exit 1; }
+@echo "test_checks: readback_$(1) failed as expected"
+endef
+
 .PHONY: test-readback
 test-checks: test-readback
-test-readback: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_func_slow.sdc $(VIEWS)/hfg_func_fast.sdc
+test-readback: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_func_slow.sdc $(VIEWS)/hfg_func_fast.sdc \
+		$(READBACK_REFERENCE)/func_fast.result
 	@rm -rf $(READBACK_CASES) && mkdir -p $(READBACK_CASES)
 	@echo "test_checks: readback_unmatched_port"
 	@if $(call readback_case,unmatched_port,tests/cases/readback_unmatched_port.sdc,func_slow) > $(READBACK_CASES)/unmatched_port.log 2>&1; then \
@@ -76,26 +93,8 @@ test-readback: $(VIEWS)/hfg.v $(VIEWS)/hfg.spef $(VIEWS)/hfg_func_slow.sdc $(VIE
 	@echo "test_checks: readback_unmatched_port failed as expected"
 	@echo "test_checks: readback_root_pin"
 	@sed -f tests/cases/readback_root_pin.sed $(VIEWS)/hfg_func_fast.sdc > $(READBACK_CASES)/root_pin.sdc
-	@$(call readback_case,root_pin,$(READBACK_CASES)/root_pin.sdc,func_fast) > $(READBACK_CASES)/root_pin.log 2>&1 \
-		|| { echo "test_checks: readback_root_pin did not read back, see $(READBACK_CASES)/root_pin.log"; exit 1; }
-	@if python3 flow/sdc_readback.py report --signoff $(SIGNOFF_REPORT) --layout $(BUILD)/11_final.def \
-			--constraints $(FUNC_SDC) $(SHIFT_SDC) --limit $(READBACK_LIMIT_PS) --out $(READBACK_CASES)/root_pin.rpt \
-			$(READBACK_CASES)/root_pin/func_fast.result >> $(READBACK_CASES)/root_pin.log 2>&1; then \
-		echo "test_checks: readback_root_pin passed, expected a failure"; exit 1; fi
-	@grep -E '^func +fast +(setup|hold) +[-0-9]' $(READBACK_CASES)/root_pin.rpt | sed 's/^/    /'
-	@grep -q "differ from sign-off by more than" $(READBACK_CASES)/root_pin.rpt \
-		|| { echo "test_checks: readback_root_pin failed for another reason, see $(READBACK_CASES)/root_pin.log"; exit 1; }
-	@echo "test_checks: readback_root_pin failed as expected"
+	$(call readback_edited,root_pin)
 	@echo "test_checks: readback_other_corner_pin"
 	@awk -f tests/cases/readback_other_corner_pin.awk $(VIEWS)/hfg_func_slow.sdc $(VIEWS)/hfg_func_fast.sdc \
 		> $(READBACK_CASES)/other_corner_pin.sdc
-	@$(call readback_case,other_corner_pin,$(READBACK_CASES)/other_corner_pin.sdc,func_fast) > $(READBACK_CASES)/other_corner_pin.log 2>&1 \
-		|| { echo "test_checks: readback_other_corner_pin did not read back, see $(READBACK_CASES)/other_corner_pin.log"; exit 1; }
-	@if python3 flow/sdc_readback.py report --signoff $(SIGNOFF_REPORT) --layout $(BUILD)/11_final.def \
-			--constraints $(FUNC_SDC) $(SHIFT_SDC) --limit $(READBACK_LIMIT_PS) --out $(READBACK_CASES)/other_corner_pin.rpt \
-			$(READBACK_CASES)/other_corner_pin/func_fast.result >> $(READBACK_CASES)/other_corner_pin.log 2>&1; then \
-		echo "test_checks: readback_other_corner_pin passed, expected a failure"; exit 1; fi
-	@grep -E '^func +fast +(setup|hold) +[-0-9]' $(READBACK_CASES)/other_corner_pin.rpt | sed 's/^/    /'
-	@grep -q "differ from sign-off by more than" $(READBACK_CASES)/other_corner_pin.rpt \
-		|| { echo "test_checks: readback_other_corner_pin failed for another reason, see $(READBACK_CASES)/other_corner_pin.log"; exit 1; }
-	@echo "test_checks: readback_other_corner_pin failed as expected"
+	$(call readback_edited,other_corner_pin)
