@@ -164,16 +164,56 @@ their checks, and in ``shift`` so do the registers behind every gate. The timing
 ``timing_func.sdc``, which is ``hfg_func_slow.sdc`` without ``set_driving_cell`` and is not handed off. The
 timing model sets port delays of its own, so that file serves the typical and fast views too.
 
-``make sdc-readback`` reads each file back in a new timer session at its own corner, with the hand-off netlist, the hand-off SPEF and the kit's libraries. Each session first
-reports the parasitic annotation of the netlist, and the step fails on any driver that the SPEF leaves
-without parasitics or with parasitics that miss some of its loads. It also fails on any warning once the
-constraints are being read, such as an object that matches nothing, and on a line that the timer cannot
-read. It writes the worst setup and hold slack of each mode and corner into
-``build/hfg/views/sdc_readback.rpt``, beside the sign-off command's figures from
-``build/hfg/signoff/report.json``, with the annotation figures of each session. A row is marked "not
-compared" where that report is missing or was made from another layout or other constraints. The step
-fails when a row is not compared or when a figure differs from sign-off's by more than 1.0 ps. ``make
-signoff`` runs it after the sign-off command.
+``make sdc-readback`` reads each file back in a new timer session at its own corner, with the hand-off
+netlist, the hand-off SPEF and the kit's libraries. It writes the worst setup and the worst hold slack of
+each group of paths below into ``build/hfg/views/sdc_readback.rpt``, for each mode and corner. The port
+groups are those of the block's own constraints whose delays count from a register clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Group
+     - Mode
+     - Paths
+   * - ``all``
+     - both
+     - every timed path
+   * - ``registers``
+     - both
+     - paths that start and end inside the block, at registers, clock gates and SRAMs
+   * - ``east_inputs``, ``east_outputs``
+     - ``func``
+     - paths from and to the east ports
+   * - ``axi_inputs``, ``axi_outputs``
+     - ``func``
+     - paths from and to the AXI4-Lite ports
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - paths from the scan inputs and to the scan outputs
+   * - ``data_inputs``, ``data_outputs``
+     - ``shift``
+     - paths from and to every other data port
+
+Each row is set beside a reference that does not depend on the hand-off file, and the report names the
+source of each. Where the sign-off command's report (``build/hfg/signoff/report.json``) gives the row's
+figure, the reference is that figure. That report gives the worst path of all and the worst path of each
+kind of check, so it also gives the register paths and an output group where the worst path of their kind
+lies in them, and an input group where the worst path of all does. Every other row takes its reference
+from a second timer session on the same netlist and SPEF with the block's own constraints in
+``constraints/``, which resolve the port budgets from the clock tree at that one corner, as the sign-off
+command does. The report also sets these sessions beside sign-off's figures on every row that sign-off
+gives. On run 37's layout, 18 of the 48 rows had a sign-off figure, and every row agreed with its
+reference within 0.01 ps.
+
+The step fails when a row differs from its reference by more than 1.0 ps, when a row is missing or
+cannot be read on either side, when a reference session misses a sign-off figure by more than that
+limit, and when the sign-off report is missing or was made from another layout or other constraints.
+Each session first reports the parasitic annotation of the netlist, and the step fails on any driver
+that the SPEF leaves without parasitics or with parasitics that miss some of its loads. It also fails on
+any warning once the constraints are being read, such as an object that matches nothing, and on a line
+that the timer cannot read. ``make signoff`` runs it after the sign-off command. The eight sessions took
+15 minutes one after the other on run 37's layout, and ``make -j3 sdc-readback`` runs three at a time.
 
 The hand-off SPEF is extracted with via resistance, as the sign-off command extracts its own, so you can
 time the block flat on it and read sign-off's figures. With one file for each corner, every row of the

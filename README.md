@@ -166,9 +166,13 @@ those of 1.1, 1.2 or 1.3.
   attempt in `runs/run16_18_outline_53.rst`).
 - The instance report looks only one gate back from a hold buffer chain for an input port, so a chain
   behind deeper logic counts as "logic to register".
-- The SDC readback compares each mode's and corner's worst setup and hold slacks only, so a wrong
-  reference pin shows only where a port path is the worst. Its bad input `readback_other_corner_pin`
-  did not fail on run 37's layout, so `make test-checks` fails there (listed in `signoff/pending`).
+- The SDC readback compares the worst setup and hold slack of each port budget group and of the
+  register paths, besides the worst of all. The sign-off report gives only the worst path of each
+  kind of check, so most rows (30 of 48 on run 37's layout) take their reference from a timer session
+  with the block's own constraints instead. That session agreed with sign-off within 0.01 ps on the
+  other 18 rows. It runs in OpenROAD with the LEF, because OpenSTA alone counts the SRAMs into the
+  mean clock arrival and picked another `core_clk` pin than sign-off at FF, 0.6 ps off at the east
+  port hold. The readback's eight sessions take 15 minutes one after the other.
 - The SDC readback's annotation check would not catch a name with a `/`: the timer read release 1.0's
   `u_tx_out.u_forward_gate/u_cell` without complaint. The flat netlist removes such names where they
   are made.
