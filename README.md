@@ -152,12 +152,14 @@ those of 1.1, 1.2 or 1.3.
   keep 25 ps of setup slack (18.3 ps in run 36). XOR2 and XNOR2 do not become RVT, because the flow's
   two-corner timing drops the extra arcs of their FF RVT views and would read up to 10 ps too much hold
   slack at FF (specification, section Power and test).
-- 2,085 hold buffers (run 36) against the release's goal of 1,750: 1,014 at east input ports, 514
-  behind the rx lanes' reset gates that serve shift mode only, 240 at SRAM inputs, 160 at scan inputs,
-  69 register to register and 88 more. The `rx_fclk` tree came out one level deeper than in run 25, and
-  the rx capture clock in shift mode, which already reaches its registers late through the test clock
-  tap's long wire, came later still. A tap at the pin cost more hold buffers than it saved
-  (`runs/run19_31_power.rst`).
+- 1,613 hold buffers (run 42) meet the goal of 1,750, but 409 of them sit on the writeback bus from
+  `wb_if` to `wb_buffer`, register to register with one inverter between: the buffer's branch passes
+  two clock gates (`u_buffer_root_gate` and its data gate) against one on the `wb_if` side, and the tree
+  builder balances the branches below the gates, so the bus meets hold at FF with about 9 ps, under the
+  routed ECO's 10 ps margin. This class moved from 69 (run 36) to 534 (run 40) with the tree alone.
+  248 more sit behind the rx lanes' reset gates and serve shift mode only (`signoff/pending`).
+- The spare-cell check (`make check-spares`) expects every spare free, as placed. A layout in which an
+  ECO has used spares fails it until the check is told which spares the ECO took.
 - The TX launch delay is chosen among seven cells, so the TX window's worst margin moves in steps
   (36.5 ps with HB3xp67, 27.2 ps with HB4xp67 on run 17's layout).
 - The idle-power figures rest on the testbench's idle and workload windows, two-state netlist
@@ -191,12 +193,11 @@ those of 1.1, 1.2 or 1.3.
   late at SS (6.2 ps at TT, 5.1 ps at FF). A Liberty pin cannot show that resistance. The integration
   notes, section Hand-off views, say which checks this makes pessimistic and which optimistic.
 - `fwd_per_cycle` reads exactly 1.0 in the workload run, and 0.997 to 1.001 over other seeds.
-- Two mutants survive the testbench: an in-flight entry's parked flag stuck at 0, which no port can
-  show, because a parked entry's only later event, the table read, clears the flag either way; and,
-  since release 1.3, the race tracker's compare of the TX sent index stuck at 1 for entry 30, which
-  can only act while that entry holds a writeback. The testbench is locked in this release.
-- Finding R26 of the design review (a late WbAck across a core reset) has no bench run; the interface
-  rules that answer it are not exercised.
+- One mutant survives the testbench: an in-flight entry's parked flag hold term stuck at 0 (mutant 6 of
+  the draw `all`). No port can show it in functional mode, because a parked entry's clock gate opens only
+  for the table read that clears the flag either way; `tb/formal/hfg_fwd_table_parked.sby` proves that
+  by k-induction, under the neighbours' rules, which it assumes and only the bench checks. Release
+  1.3's other survivor (mutant 110) is killed by a case added to the races run.
 - The testbench drives `cfg_clk` 47.5% high, so that a test clock mux stuck in test mode shows in
   zero-delay simulation. The constraints assume 50%.
 
@@ -223,7 +224,8 @@ with their per-corner constraints included.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs the block
 off), the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD
-and OpenSTA, KLayout, Verilator, Python 3 and rumur (Debian package, for `make model` only). The
+and OpenSTA, KLayout, Verilator, Python 3, SymbiYosys with Yices (the parked-answer proof in
+`make checks`) and rumur (Debian package, for `make model` only). The
 ASAP7 platform of OpenROAD-flow-scripts must be in `$FLOW_HOME/platforms/asap7`. `tools/` holds
 everything that names the synthesis, layout, simulation and equivalence tools, with their versions.
 
