@@ -340,7 +340,7 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - The comment in the elastic buffer says that writes resume inside ``rx_rst`` once the pointer is zero,
        but ``write_allowed`` holds writes off until ``rx_rst`` ends.
      - note
-     - The RTL is right and the comment is wrong. The comment is mended with the next RTL change, so that
-       release 1.3 keeps the netlist of its layout.
+     - The RTL is right and the comment is wrong. The comment was mended for release 1.4 (commit
+       ``47a0c01``); synthesis gives the same netlist byte for byte.
      - rx_reset
-     - open: comment only
+     - closed

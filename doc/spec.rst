@@ -1232,9 +1232,9 @@ writeback ports), and none under the tag row or the buffers.
 Reach. Every placed functional cell lies within 55 um, Manhattan, of a spare flop; with 28 clusters over
 the core that is about the least the k-means gives, since the macros (28% of the core) hold no logic.
 By the platform's wire figures, 55 um of M4 is 1.1 kOhm and 10.4 fF, about 6 ps of wire delay by itself; a
-weak spare gate drives such a hop through the cluster's ``BUFx2``. The check of the spares (section Verification) holds
-the mix, the count, the reach, the tied inputs, the open outputs and that no spare is in a scan chain or on
-a clock tree.
+weak spare gate drives such a hop through the cluster's ``BUFx2``. The project check ``check-spares`` (in ``make checks``)
+holds the mix, the count, the reach, the tied inputs, the open outputs and that no spare is in a scan chain
+or on a clock tree.
 
 Clocking
 ========

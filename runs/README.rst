@@ -323,6 +323,77 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 8,959
      - 51,423
 
+   * - 38
+     - ``0a04302``
+     - GDS and whole sign-off, SIGNOFF PASS (spare cells in one row each)
+     - sign-off +29.7
+     - 0
+     - sign-off +8.5
+     - 0
+     - 0
+     - 9,014
+     - not recorded
+   * - 39
+     - ``a6e95cd``
+     - GDS and every project check (clusters in three rows)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not checked
+     - not recorded
+     - not recorded
+   * - 40
+     - ``6f21a1b``
+     - GDS (test clock tap at the pin, shift repair on estimated wires, scan-input ECO margin); 1,950 hold buffers
+     - +26.1
+     - 0
+     - +8.5
+     - 0
+     - not checked
+     - not recorded
+     - not recorded
+   * - 41a
+     - working tree of ``d5540c0``, four threads
+     - GDS (shift-mode hold repair of missing ends only); 1,722 hold buffers
+     - +27.7
+     - 0
+     - +8.1
+     - 0
+     - not checked
+     - not recorded
+     - not recorded
+   * - 41b
+     - working tree of ``d5540c0``, four threads
+     - GDS (hold repair of missing ends only at the tree stage); 1,613 hold buffers
+     - +29.8
+     - 0
+     - +8.2
+     - 0
+     - not checked
+     - not recorded
+     - not recorded
+   * - 42
+     - ``5c9e426``
+     - whole ``make signoff`` with ``--record``, @R42RESULT@; 41b's DEF byte for byte; the release layout
+     - sign-off @SETUP42@
+     - 0
+     - sign-off @HOLD42@
+     - 0
+     - 0
+     - @AREA42@
+     - 51,374
+   * - 43
+     - @RELCOMMIT@, tag ``v1.4`` (flow of ``5c9e426``)
+     - release run, whole ``make signoff`` and ``make views`` from a clean clone: @R43RESULT@
+     - sign-off @SETUP43@
+     - 0
+     - sign-off @HOLD43@
+     - 0
+     - 0
+     - @AREA43@
+     - 51,374
+
 Records:
 
 - ``run01_first_placement.rst``: the first placement of the full RTL, and the test clock mux
@@ -349,6 +420,10 @@ Records:
 - ``run32_37_tracker_gate.rst``: release 1.3: the race tracker's root clock gate and its review, the
   second RTL change tried and taken out, the clock trunk's rule, the hand-off constraints per corner,
   the port buffers, the power by group and the hold buffers by class, and the release run.
+- ``run38_43_spares.rst``: release 1.4: the spare cells, their plan, check and clusters, the Liberty
+  readback's cause and fix, the SDC readback by group, the hold buffers by class and their causes, the
+  two new testbench cases and the proof for the surviving mutant, every target against run 36, and the
+  release run.
 
 Tracker depth
 -------------

@@ -5,59 +5,82 @@ directory forwards read-shared, read-own and invalidate requests for device-owne
 four RX lanes. The gateway looks each one up in its owned-line tags and its writeback race tracker,
 snoops the device on the east edge when the device holds the line, and returns the line or a
 completion to home over four TX lanes. It also carries the device's writebacks to home. The block is
-one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with ten SRAM macros and 51,423
-instances after layout, fill and taps left out.
+one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with ten SRAM macros and 51,374
+instances after layout, fill and taps left out (504 spare cells and 28 ties among them).
 
-<img src="runs/images/run36_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges and clock root (run 36)">
+<img src="runs/images/run42_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges, clock root and the 28 spare clusters (run 42)">
 
-**Status: SIGNOFF PASS, release 1.3, with two misses listed.** The figures below come from the layout
-of commit `304109f` (run 36). Run 37, the release run of tag `v1.3` (commit `832d953`, whose flow is
-`304109f`'s), rebuilt it from a clean checkout with an empty build and home folder: the same final DEF
-byte for byte, SIGNOFF PASS with 29 groups and the record compared, the SDC readback within 0.05 ps
-at every row, and every project check passed. The rows marked "sign-off" come from the sign-off
-command, the rest from the project's scripts in `scripts/` on the same final layout. Every target of
-the specification is met. Two goals of the release are missed and listed in `signoff/pending`: the
-hold buffers (2,085 against at most 1,750), and the Liberty readback, which fails on one port,
-`snpreq_ready`, whose setup figure in the slow and typical views is 5.1 and 5.6 ps earlier than the
-layout's, over the readback's 5 ps, so `make signoff` exits with an error on it.
+**Status: SIGNOFF PASS, release 1.4.** The figures below come from the layout of commit `5c9e426`
+(run 42). Run 43, the release run of tag `v1.4` (commit @RELCOMMIT@, whose flow is `5c9e426`'s),
+rebuilt it from a clean checkout with an empty build and home folder: @RELRESULT@ The rows marked
+"sign-off" come from the sign-off command, the rest from the project's scripts in `scripts/` on the
+same final layout. Every target of the specification and every goal of the release is met; what
+stays open is listed in `signoff/pending`.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| core_clk period at SS, setup slack | 941 ps, >= 10 ps | +36.7 ps | 36, `304109f` (sign-off `slack`) |
-| Hold slack, func and shift at FF | >= 5 ps | +7.9 ps | 36, `304109f` (sign-off `slack`) |
-| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 36, `304109f` (sign-off `bench`) |
-| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 36, `304109f` (sign-off `bench`) |
-| RX pins to snoop request, no contention | <= 10 cycles | 8.97 | 36, `304109f` (sign-off `bench`) |
-| The same, behind a grant of another set | <= 10 cycles | 8.78 | 36, `304109f` (bench, races run) |
-| Forwards per cycle, host 5 cycles late with its credits | >= 1.0 | 1.0 | 36, `304109f` (bench, banks run) |
-| core_clk skew over registers and SRAMs, SS / FF | 80 ps | 56.6 / 38.3 ps | 36, `304109f` |
-| core_clk insertion, SS / FF | 350 ps | 311.4 / 182.3 ps | 36, `304109f` |
-| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 4.8 / 5.9 ps | 36, `304109f` |
-| TX lane window, worst lane, SS / FF | 50 ps | 11.1 / 6.8 ps | 36, `304109f` |
-| TX window centre from tx_fclk, SS / FF | +-80 ps | -7.0 / +7.1 ps | 36, `304109f` |
-| Utilization | 53% (52.5% to 53.5%) | 52.74% | 36, `304109f` |
-| Die, and height over width | <= 39,800 um2, about 1.4 | 39,044 um2, 1.39 | 36, `304109f` |
-| SLVT share of cells | <= 25% | 1.1% | 36, `304109f` |
-| Flops behind clock gates | >= 85% | 97.4% | 36, `304109f` |
-| Idle power over full-load power, TT (0.7 V, 25 C) | <= 15% | 11.1% (1.042 / 9.402 mW) | 36, `304109f` |
-| Idle power over full-load power, SS (0.63 V, 100 C) | <= 15% | 14.3% (1.118 / 7.808 mW) | 36, `304109f` |
-| Standard-cell power at TT, idle (release 1.3 goal) | <= 1.205 mW | 1.042 mW | 36, `304109f` |
-| Standard-cell leakage at SS, idle window (release 1.3 goal) | <= 0.316 mW | 0.310 mW | 36, `304109f` |
-| Hold buffers (release 1.3 goal) | <= 1,750 | **2,085, missed** | 36, `304109f` (instance report) |
-| Static IR drop, VDD / VSS (estimate) | 2% | 1.32% / 1.28% | 37, `832d953` (release run) (sign-off `ir`) |
-| DRC, LVS, routing | clean | passed | 37, `832d953` (release run) (sign-off) |
-| Clock trunk rule kept on M5 and M6 | >= 95% of the wire | 99.7% / 99.6% (core_clk / cfg_clk) | 36, `304109f` |
-| Scan shift through all 16 chains | every chain | passed | 36, `304109f` |
-| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 36, `304109f` |
-| Outputs known in a four-state netlist run, epoch initialized | none unknown | 0 unknown | 36, `304109f` |
-| Race tracker child gates inside the root gate | no violation | 0 (races, core reset runs) | 36, `304109f` |
-| Hand-off SDC read back on the hand-off SPEF, against sign-off | 1.0 ps | 8 rows within 0.05 ps | 37, `832d953` (release run) |
-| Liberty views read back against the layout | no difference beyond 5 ps unexplained | passed, within 0.7 ps without drivers except at the reset ports (release 1.3's views: one port 5.1 ps (SS) and 5.6 ps (TT) off) | 37's layout, views of `4db421e` |
-| Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed (one new mutant survivor listed) | 37, `832d953` (release run) (sign-off) |
+| core_clk period at SS, setup slack | 941 ps, >= 10 ps | @SETUP@ | 42, `5c9e426` (sign-off `slack`) |
+| Hold slack, func and shift at FF | >= 5 ps | @HOLD@ | 42, `5c9e426` (sign-off `slack`) |
+| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 42, `5c9e426` (sign-off `bench`) |
+| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 42, `5c9e426` (sign-off `bench`) |
+| RX pins to snoop request, no contention | <= 10 cycles | 8.97 | 42, `5c9e426` (sign-off `bench`) |
+| The same, behind a grant of another set | <= 10 cycles | 8.78 | 42, `5c9e426` (bench, races run) |
+| Forwards per cycle, host 5 cycles late with its credits | >= 1.0 | 1.0 | 42, `5c9e426` (bench, banks run) |
+| core_clk skew over registers and SRAMs, SS / FF | 80 ps | 62.1 / 41.6 ps | 42, `5c9e426` |
+| core_clk insertion, SS / FF | 350 ps | 323.8 / 186.3 ps | 42, `5c9e426` |
+| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 2.3 / 2.4 ps | 42, `5c9e426` |
+| TX lane window, worst lane, SS / FF | 50 ps | 12.0 / 6.9 ps | 42, `5c9e426` |
+| TX window centre from tx_fclk, SS / FF | +-80 ps | -12.8 / +5.1 ps | 42, `5c9e426` |
+| Utilization | 53% (52.5% to 53.5%) | 52.76% | 42, `5c9e426` |
+| Die, and height over width | <= 39,800 um2, about 1.4 | 39,044 um2, 1.39 | 42, `5c9e426` |
+| SLVT share of cells | <= 25% | 1.1% | 42, `5c9e426` |
+| Flops behind clock gates (the 56 spare flops, unclocked, left out) | >= 85% | 97.4% | 42, `5c9e426` |
+| Idle power over full-load power, TT (0.7 V, 25 C) | <= 15% | 11.2% (1.050 / 9.344 mW) | 42, `5c9e426` |
+| Idle power over full-load power, SS (0.63 V, 100 C) | <= 15% | 14.4% (1.121 / 7.758 mW) | 42, `5c9e426` |
+| Hold buffers (release goal) | <= 1,750 | 1,613 | 42, `5c9e426` (instance report) |
+| Spare cells: count, mix, tied inputs, open outputs, no scan chain or clock net | the plan | 28 clusters, 532 cells with ties | 42, `5c9e426` (`check-spares`) |
+| Spare reach: every placed cell to a spare flop, Manhattan | <= 55 um | 47.6 um | 42, `5c9e426` (`check-spares`) |
+| Static IR drop, VDD / VSS (estimate) | 2% | @IR@ | 42, `5c9e426` (sign-off `ir`) |
+| DRC, LVS, routing | clean | passed | 42, `5c9e426` (sign-off) |
+| Clock trunk rule kept on M5 and M6 | >= 95% of the wire | 99.8% / 99.6% (core_clk / cfg_clk) | 42, `5c9e426` |
+| Scan shift through all 16 chains | every chain | passed | 42, `5c9e426` |
+| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 42, `5c9e426` |
+| Outputs known in a four-state netlist run, epoch initialized | none unknown | 0 unknown | 42, `5c9e426` |
+| Race tracker child gates inside the root gate | no violation | 0 (races, core reset runs) | 42, `5c9e426` |
+| Hand-off SDC read back, by port budget group and register paths | 1.0 ps | @SDCRB@ | 42, `5c9e426` |
+| Liberty views read back against the layout | no difference beyond 5 ps unexplained | @LIBRB@ | 42, `5c9e426` |
+| Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | @BENCH@ | 42, `5c9e426` (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. `runs/README.rst` has every run, and `runs/run32_37_tracker_gate.rst` the record behind
-these figures.
+estimates. `runs/README.rst` has every run, and `runs/run38_43_spares.rst` the record behind these
+figures.
+
+## Release 1.4
+
+The release is tag `v1.4`, commit @RELCOMMIT@ (layout of run 42, release run 43). It keeps the 1.1
+outline and pin positions, so the LEF is unchanged. What changed:
+
+- Spare cells. 504 spares in 28 clusters, each two `SDFHx1` RVT flops, an `ICGx3` LVT clock gate and
+  15 LVT gates (inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, XOR2, XNOR2 and
+  AO22 as a multiplexer), with a tie cell; inputs tied low, outputs open, no scan chain and no clock
+  tree. The specification, section Spare cells, derives the mix, the threshold voltages, the count and
+  the reach (every placed cell within 55 um of a spare flop). `flow/spares.tcl` places the clusters by
+  k-means over the placed logic after scan stitching, `make check-spares` holds the plan, and
+  `make views` writes `hfg_spares.csv`; the integration notes, section Spare cells, say how an ECO
+  uses it.
+- Liberty readback passes. The view writer timed two inputs of a gate on one net as switching
+  together, which the sign-off timer does not; that made `snpreq_ready` 5.1 ps (SS) and 5.6 ps (TT)
+  pessimistic. The views now time them one at a time (`tools/views_timing.tcl`).
+- SDC readback by group. Each mode's and corner's worst setup and hold slack of every port budget group
+  and of the register paths is compared, against sign-off's report or a session with the block's own
+  constraints: 48 rows. Both bad inputs fail, and `make test-checks` passes.
+- Testbench. A case at the end of the races run kills mutant 110, and a case at the end of the core
+  reset run delivers WbAcks sent before a core reset after it (design review R26). Mutant 6 of the draw
+  `all`, which no port can show, is proved unobservable (`tb/formal`, run by `make checks`).
+- Hold buffers. The test clock tap stands at the `core_clk` pin, the shift-mode repair reads its
+  constraints on the estimated wires, the routed ECO holds scan inputs to 8 ps, and hold repair at the
+  clock tree stage mends only ends that miss: 1,613 against 2,085 (run 36).
+- RTL. Only the comment of design review finding R38 (`47a0c01`); the netlist is unchanged.
 
 ## Release 1.3
 
