@@ -376,12 +376,12 @@ instances after layout without fill and taps. The pictures are in ``images/``.
    * - 42
      - ``5c9e426``
      - whole ``make signoff`` with ``--record``, @R42RESULT@; 41b's DEF byte for byte; the release layout
-     - sign-off @SETUP42@
+     - sign-off +33.3
      - 0
-     - sign-off @HOLD42@
+     - sign-off +6.8
      - 0
      - 0
-     - @AREA42@
+     - 8,968
      - 51,374
    * - 43
      - @RELCOMMIT@, tag ``v1.4`` (flow of ``5c9e426``)

@@ -274,8 +274,8 @@ Every README target on run 42 (release layout) against run 36 (release 1.3). Sig
 .. code-block:: text
 
     target                                   limit            run 36            run 42
-    setup slack, func, SS (sign-off)         >= 10 ps         +36.7             @SETUP42@
-    hold slack, func and shift, FF (sign-off) >= 5 ps         +7.9              @HOLD42@
+    setup slack, func, SS (sign-off)         >= 10 ps         +36.7             +33.3
+    hold slack, func and shift, FF (sign-off) >= 5 ps         +7.9              +6.8
     forwards per cycle / TX lines per cycle  1.0 / 0.5        1.0 / 0.5         1.0 / 0.5
     RX to snoop request, cycles              <= 10            8.97 (8.78)       8.97 (8.78)
     core_clk skew, SS / FF                   80 ps            56.6 / 38.3       62.1 / 41.6
@@ -290,12 +290,12 @@ Every README target on run 42 (release layout) against run 36 (release 1.3). Sig
     idle ratio, SS                           <= 15%           14.3%             14.4% (1.121 / 7.758 mW)
     SS leakage, idle window                  (1.3 goal 0.316) 0.310 mW          0.305 mW
     hold buffers                             <= 1,750         2,085             1,613
-    IR drop, VDD / VSS (sign-off)            2%               1.32 / 1.28%      @IR42@
+    IR drop, VDD / VSS (sign-off)            2%               1.32 / 1.28%      1.32 / 1.28%
     clock trunk rule, core_clk / cfg_clk     >= 95%           99.7 / 99.6%      99.8 / 99.6%
     scan shift, reset four-state, gate X     pass             pass              pass
     spare cells, reach                       plan, 55 um      (none)            532 cells, 47.6 um
     instances without taps                   -                51,423            51,374 (532 spares and ties)
-    cell area (sign-off)                     -                8,959.0 um2       @AREA42@
+    cell area (sign-off)                     -                8,959.0 um2       8,967.5 um2
     LEF and pin table                        unchanged        1.1's             equal to run 37's, byte for byte
 
 The core_clk skew and insertion rose by 5.5 and 12.4 ps at SS. On run 36's placement the test clock

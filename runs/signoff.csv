@@ -10,17 +10,17 @@ hfg,bench_one_bank_per_cycle,0.556
 hfg,bench_rx_to_snoop_cycles,8.97
 hfg,bench_snoop_per_cycle,1
 hfg,bench_tx_lines_per_cycle,0.5
-hfg,cell_area_um2,8959.02
+hfg,cell_area_um2,8967.5
 hfg,core_area_um2,37331.8
 hfg,die_area_um2,39043.6
 hfg,excepted_endpoints,1100
 hfg,exceptions,15
-hfg,hold_slack_ns,0.007915
+hfg,hold_slack_ns,0.006809
 hfg,max_delays_ns,0.941
 hfg,multicycles,-1
 hfg,period_ns,0.941
-hfg,power_mw,46.6267
-hfg,setup_slack_ns,0.036682
+hfg,power_mw,46.5674
+hfg,setup_slack_ns,0.033345
 hfg,synth_cells,44260
-hfg,timed_endpoints,59286
-hfg,wire_length_um,600995
+hfg,timed_endpoints,59288
+hfg,wire_length_um,601990
