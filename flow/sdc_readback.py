@@ -35,6 +35,9 @@ DONE_MARK = "readback: done"
 ANNOTATION_MARK = "readback: parasitic annotation"
 NETS_LINE = re.compile(r"^readback: ([0-9]+) nets in the netlist$")
 COUNT_LINE = re.compile(r"^Found ([0-9]+) (partially )?unannotated drivers\.$")
+# Spare cells leave their outputs open, with no net, so the timer lists those pins as drivers
+# without parasitics; the spare check holds that they drive nothing.
+SPARE_OUTPUT = re.compile(r"^spare_c[0-9]+_[a-z0-9]+_[0-9]+/(Y|QN|GCLK)$")
 
 
 def read_annotation(lines):
@@ -66,10 +69,15 @@ def annotation_faults(path, lines):
         nets, unannotated, partial, names = read_annotation(lines)
     except ValueError as error:
         return [f"{path}: {error}"], ""
-    figures = f"{nets} nets, {unannotated} drivers unannotated, {partial} partially annotated"
+    if len(names) != unannotated:
+        return [f"{path}: {unannotated} unannotated drivers counted but {len(names)} listed"], ""
+    open_spares = [name for name in names if SPARE_OUTPUT.match(name)]
+    others = [name for name in names if not SPARE_OUTPUT.match(name)]
+    figures = (f"{nets} nets, {len(others)} drivers unannotated, {partial} partially annotated, "
+               f"{len(open_spares)} open spare outputs left out")
     faults = []
-    if unannotated:
-        faults.append(f"{path}: {unannotated} drivers have no parasitics, such as {', '.join(names[:5])}")
+    if others:
+        faults.append(f"{path}: {len(others)} drivers have no parasitics, such as {', '.join(others[:5])}")
     if partial:
         faults.append(f"{path}: {partial} drivers have parasitics that miss some of their loads")
     return faults, figures
