@@ -312,6 +312,8 @@ The Makefile builds the views from a clean checkout. None of them is committed.
        (section `Constraints`_)
    * - pin order
      - ``hfg_pins.csv``, the position of every signal pin in order along each edge (section `Pin order`_)
+   * - spare cells
+     - ``hfg_spares.csv``, each free spare cell with its cell, centre and cluster (section `Spare cells`_)
 
 Each Liberty view is written in a timer session of its own with only its corner loaded, from the
 functional constraints without driving cells, so that no arc contains the port driver. The timer takes

@@ -177,7 +177,40 @@ compares those sessions with sign-off wherever both exist. On run 37's layout al
   +2.84 ps and hold -1.19 ps, AXI inputs and outputs setup 1.47 ps.
 - ``readback_root_pin``: all hold -82.23 against +7.92 ps, east inputs setup +107.64 ps.
 
-@SDC_ROWS@
+On run 42's layout (``make sdc-readback`` after the fix below), 48 rows, 18 against sign-off, every
+row within 0.01 ps; the functional rows::
+
+    mode   corner  group         kind   hand-off (ps)  reference (ps)  difference (ps)  reference from  status
+    func   slow    all           setup          33.34           33.34            +0.00        sign-off  within limit
+    func   slow    all           hold           20.15           20.15            +0.00        sign-off  within limit
+    func   slow    registers     setup          39.00           39.00            +0.00           timer  within limit
+    func   slow    registers     hold           20.15           20.15            +0.00        sign-off  within limit
+    func   slow    east_inputs   setup          33.34           33.34            +0.00        sign-off  within limit
+    func   slow    east_inputs   hold           21.86           21.86            +0.00           timer  within limit
+    func   slow    east_outputs  setup         201.91          201.91            +0.00           timer  within limit
+    func   slow    east_outputs  hold          111.58          111.58            +0.00           timer  within limit
+    func   slow    axi_inputs    setup         725.25          725.25            +0.00           timer  within limit
+    func   slow    axi_inputs    hold           56.33           56.33            +0.00           timer  within limit
+    func   slow    axi_outputs   setup         857.84          857.84            +0.00           timer  within limit
+    func   slow    axi_outputs   hold          114.34          114.34            +0.00           timer  within limit
+    func   fast    all           setup          47.04           47.04            +0.00        sign-off  within limit
+    func   fast    all           hold            6.81            6.81            +0.00        sign-off  within limit
+    func   fast    registers     setup         412.94          412.94            +0.00           timer  within limit
+    func   fast    registers     hold            6.81            6.81            +0.00        sign-off  within limit
+    func   fast    east_inputs   setup         234.62          234.62            +0.00           timer  within limit
+    func   fast    east_inputs   hold            7.74            7.74            +0.00           timer  within limit
+    func   fast    east_outputs  setup         352.70          352.70            +0.00           timer  within limit
+    func   fast    east_outputs  hold           45.28           45.28            +0.00        sign-off  within limit
+    func   fast    axi_inputs    setup         909.93          909.93            +0.00           timer  within limit
+    func   fast    axi_inputs    hold           17.31           17.31            +0.00           timer  within limit
+    func   fast    axi_outputs   setup         976.31          976.31            +0.00           timer  within limit
+    func   fast    axi_outputs   hold           51.80           51.80            +0.00           timer  within limit
+
+Run 42's first readback, inside its ``make signoff``, failed before any row: the parasitic
+annotation check counted the 504 spare outputs, which have no net, as drivers without parasitics
+("504 drivers have no parasitics, such as spare_c01_and2_1/Y"). The check now leaves out open spare
+outputs by name (``62353a2``) and still fails on any other driver without parasitics. The release
+run's first start (on ``97ba241``) was stopped for that fix before its sign-off began.
 
 Hold buffers
 ------------

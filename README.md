@@ -137,6 +137,7 @@ idle-power ratio at SS of 15.8%, over the 15% asked. `runs/run19_31_power.rst` i
 | SPEF, with via resistance | `make views` | `build/hfg/views/hfg.spef` |
 | SDC per mode and corner, plain | `make views` | `build/hfg/views/hfg_func_slow.sdc`, `hfg_func_fast.sdc`, `hfg_shift_slow.sdc`, `hfg_shift_fast.sdc` |
 | Pin order | `make views` | `build/hfg/views/hfg_pins.csv` |
+| Spare cells, free for an ECO | `make views` | `build/hfg/views/hfg_spares.csv` |
 | Readback of the SDC against sign-off | `make sdc-readback` | `build/hfg/views/sdc_readback.rpt` |
 | Readback of the Liberty views | `make liberty-readback` | `build/hfg/views/liberty_readback.rpt` |
 | Instance count by origin | `make report-instances` | `build/checks/instances.rpt` |
