@@ -375,7 +375,7 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - not recorded
    * - 42
      - ``5c9e426``
-     - whole ``make signoff`` with ``--record``, @R42RESULT@; 41b's DEF byte for byte; the release layout
+     - whole ``make signoff`` with ``--record``, SIGNOFF PASS (28 groups, record written); its first SDC readback failed on the open spare outputs and passed after ``62353a2``; every project check passed; 41b's DEF byte for byte; the release layout
      - sign-off +33.3
      - 0
      - sign-off +6.8
@@ -384,14 +384,14 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 8,968
      - 51,374
    * - 43
-     - @RELCOMMIT@, tag ``v1.4`` (flow of ``5c9e426``)
-     - release run, whole ``make signoff`` and ``make views`` from a clean clone: @R43RESULT@
-     - sign-off @SETUP43@
+     - ``62353a2``, tag ``v1.4`` (flow of ``5c9e426``)
+     - release run, whole ``make signoff`` and ``make views`` from a clean clone: SIGNOFF PASS (28 groups, record compared; lock not applicable in the clone), both readbacks and every project check passed, both make calls exited 0; run 42's DEF byte for byte
+     - sign-off +33.3
      - 0
-     - sign-off @HOLD43@
+     - sign-off +6.8
      - 0
      - 0
-     - @AREA43@
+     - 8,968
      - 51,374
 
 Records:

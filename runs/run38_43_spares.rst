@@ -337,4 +337,57 @@ net; the rest came with this placement's tree, which was not traced further. The
 from -7.0 to -12.8 ps, within its +-80 ps.
 
 
-@RELEASE@
+Release run
+-----------
+
+Run 43: a clean clone of ``62353a2`` (tag ``v1.4``) in a folder of its own, with an empty build folder
+and an empty home folder, ``make signoff`` and then ``make views``. Its final DEF equals run 42's byte
+for byte (MD5 ``3615fffc7160b02be92639b2e3021e3a``), and the hand-off netlist, the four SDC files and
+the spare list are equal to run 42's; the LEF and the pin table are equal to release 1.3's (run 37), so
+chip integration keeps the 1.1 LEF. Sign-off, excerpt::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  equiv        6 of 6 items passed, 213 s
+    PASS  bench        17 of 17 items passed, 399 s
+    PASS  lvs          7 of 7 items passed, 523 s
+    PASS  electrical   13 of 13 items passed, 626 s
+    PASS  slack        42 of 42 items passed, 633 s
+    PASS  ir           2 of 2 items passed, 1666 s
+    PASS  gatesim      24 of 24 items passed, 1669 s
+    PASS  drc          3 of 3 items passed, 2021 s
+    PASS  mutants      2 of 2 items passed, 2087 s
+    PASS  clocks       16 of 16 items passed, 2766 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS hfg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: setup_slack_ns=0.033345 hold_slack_ns=0.006809 cell_area_um2=8967.5 ir_drop_pct=1.32
+
+The clone had no ``../shared`` beside it, so the lock was not applicable there; run 42, in the working
+checkout on the same limits file, compared it (``lock`` passed), and ``signoff lock`` passed on the final
+main. ``make signoff`` then ran the SDC readback (48 rows, every one within 0.01 ps, the same report as run 42's), the Liberty readback (passed at SS, TT and FF; 21 figures with a driver on ``core_clk`` 5.0 to 5.1 ps late at SS, explained) and every
+project check (``checks: all passed``, every figure equal to run 42's in the table above); it ended with exit status 0, and ``make views``, which found nothing to do,
+with exit status 0. The run took 100 minutes at eight threads, beside run 42's readbacks and
+project checks and ``make test-checks``. A CI dry run (``.ci/run`` in a clean clone of ``97ba241``,
+empty home folder) passed, 5 of 5, in 9 min 21 s.
+
+``make test-checks`` on run 42's build (the same layout): 22 cases failed as expected and 0 did not, and
+the three readback cases (unmatched port, root pin, other corner's pin) failed as expected; it took 32
+minutes.
+
+What failed or went unchecked
+-----------------------------
+
+- Run 42's first SDC readback failed on the spare outputs' missing parasitics (above); the release
+  run's first start was stopped for the fix.
+- Runs 39, 40, 41a and 41b had no sign-off; their slack figures are the flow's own. Run 39's hold
+  buffers were not counted.
+- The hold helper's three changes were measured on run 36's placement (1,366 hold buffers) at four
+  threads, outside ``make``; only runs 40 to 42 carry them on the release placement.
+- The writeback bus's 350 routed-ECO hold buffers and the 248 shift-mode rx buffers remain, with their
+  causes above; no attempt aimed at the bus.
+- The spare check fails on a layout in which an ECO has used spares; the power breakdown counts the
+  spare flops among the registers and the spare clock gates among the clock gates (the spares leak
+  about 2.4 uW at SS by the kit's tables, an estimate).
+- The R26 case's failing RTL copy is not committed; the proof's neighbour rules are assumed, not proved.
+- The ``core_clk`` pin of the Liberty views is still one capacitance (``signoff/pending``).
+- Releases 1.0 to 1.3 were not rebuilt in this session.
+

@@ -11,8 +11,11 @@ instances after layout, fill and taps left out (504 spare cells and 28 ties amon
 <img src="runs/images/run42_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges, clock root and the 28 spare clusters (run 42)">
 
 **Status: SIGNOFF PASS, release 1.4.** The figures below come from the layout of commit `5c9e426`
-(run 42). Run 43, the release run of tag `v1.4` (whose flow is `5c9e426`'s), rebuilds it from a clean
-checkout with an empty build and home folder; `runs/run38_43_spares.rst` records it. The rows marked
+(run 42). Run 43, the release run of tag `v1.4` (commit `62353a2`, whose flow is `5c9e426`'s), rebuilt it
+from a clean checkout with an empty build and home folder: the same final DEF byte for byte, SIGNOFF
+PASS with 28 groups and the record compared (the lock was not applicable there, with no `../shared`
+beside the clone, and passed in run 42 on the same limits), both readbacks and every project check
+passed, and `make signoff` and `make views` exited 0. The rows marked
 "sign-off" come from the sign-off command, the rest from the project's scripts in `scripts/` on the
 same final layout. Every target of the specification and every goal of the release is met; what
 stays open is listed in `signoff/pending`.
@@ -40,15 +43,15 @@ stays open is listed in `signoff/pending`.
 | Hold buffers (release goal) | <= 1,750 | 1,613 | 42, `5c9e426` (instance report) |
 | Spare cells: count, mix, tied inputs, open outputs, no scan chain or clock net | the plan | 28 clusters, 532 cells with ties | 42, `5c9e426` (`check-spares`) |
 | Spare reach: every placed cell to a spare flop, Manhattan | <= 55 um | 47.6 um | 42, `5c9e426` (`check-spares`) |
-| Static IR drop, VDD / VSS (estimate) | 2% | 1.32% / 1.28% | 42, `5c9e426` (sign-off `ir`) |
-| DRC, LVS, routing | clean | passed | 42, `5c9e426` (sign-off) |
+| Static IR drop, VDD / VSS (estimate) | 2% | 1.32% / 1.28% | 43, `62353a2` (release run) (sign-off `ir`) |
+| DRC, LVS, routing | clean | passed | 43, `62353a2` (release run) (sign-off) |
 | Clock trunk rule kept on M5 and M6 | >= 95% of the wire | 99.8% / 99.6% (core_clk / cfg_clk) | 42, `5c9e426` |
 | Scan shift through all 16 chains | every chain | passed | 42, `5c9e426` |
 | Control outputs known after each reset (four-state) | none unknown | 0 unknown | 42, `5c9e426` |
 | Outputs known in a four-state netlist run, epoch initialized | none unknown | 0 unknown | 42, `5c9e426` |
 | Race tracker child gates inside the root gate | no violation | 0 (races, core reset runs) | 42, `5c9e426` |
-| Hand-off SDC read back, by port budget group and register paths | 1.0 ps | see the release run | 42, `5c9e426` |
-| Liberty views read back against the layout | no difference beyond 5 ps unexplained | see the release run | 42, `5c9e426` |
+| Hand-off SDC read back, by port budget group and register paths | 1.0 ps | 48 rows within 0.01 ps | 43, `62353a2` (release run) |
+| Liberty views read back against the layout | no difference beyond 5 ps unexplained | passed at SS, TT and FF; with a driver on `core_clk`, 21 figures 5.0 to 5.1 ps (explained, listed) | 43, `62353a2` (release run) |
 | Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed (mutants: all 29 of 30, control 20 of 20; the survivor is proved unobservable and listed) | 42, `5c9e426` (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
@@ -57,7 +60,7 @@ figures.
 
 ## Release 1.4
 
-The release is tag `v1.4` (layout of run 42, release run 43). It keeps the 1.1
+The release is tag `v1.4`, commit `62353a2` (layout of run 42, release run 43). It keeps the 1.1
 outline and pin positions, so the LEF is unchanged. What changed:
 
 - Spare cells. 504 spares in 28 clusters, each two `SDFHx1` RVT flops, an `ICGx3` LVT clock gate and
@@ -241,8 +244,9 @@ command's early check of the placed design, and the floorplan and scan check.
 | `make model` | the Murphi protocol models (outside CI, about 20 minutes) |
 
 `build/` holds every product and is never committed. Make it a link to a cache folder if you like.
-A whole `make signoff` took 100 minutes at eight threads on a 15-core machine in run 37, the views
-with their per-corner constraints included.
+A whole `make signoff` took 100 minutes at eight threads on a 15-core machine in run 43 (the release
+run of 1.4), the views with their per-corner constraints and both readbacks included. `make
+test-checks` took 32 minutes on run 42's build.
 
 ## Tools
 
