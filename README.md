@@ -171,7 +171,7 @@ those of 1.1, 1.2 or 1.3.
 - The flow's own extraction leaves out via resistance, so after the routed ECO the flow reads hold
   about 3 ps better than sign-off on the 512-bit line paths. The ECO repairs to 10 ps for that reason.
   The hand-off SPEF is extracted with via resistance and reads sign-off's figures.
-- The idle-power ratio at SS is 14.3% (run 36), 0.7 points under the limit. What still runs at idle is
+- The idle-power ratio at SS is 14.4% (run 42), 0.6 points under the limit. What still runs at idle is
   mostly clock: the RX tree and the clock pins of the 264 capture registers, the 46 ungated registers on
   `core_clk` (32 of which could have gates, as the specification says, but the trial in run 34 cost a
   level of the clock tree), and the tree to the 24 gates on `core_clk` itself.
