@@ -294,8 +294,13 @@ keep these rules. The testbench's device and host models keep the device and hom
      - requests a line that it has written back again only after that writeback's writeback-done report.
    * - D8
      - keeps the data of each written-back line until its writeback-done report. After a reset-done report it
-       writes back again every line whose writeback-done report had not arrived, as part of the flush of D5
-       and before the marker.
+       writes back again every line whose writeback was accepted before ``core_rst_n`` rose and whose
+       writeback-done report had not arrived, as part of the flush of D5 and before the marker.
+   * - D9
+     - keeps the data of each line that it gives up in a present answer to a RdOwn or Inv, without using it,
+       until a later snoop of the same epoch arrives with the same in-flight entry (G2). After a reset-done
+       report it writes back every line that it still keeps, as part of the flush of D5 and before the
+       marker. It requests a kept line again only after writing it back, and D7 then applies.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +316,9 @@ keep these rules. The testbench's device and host models keep the device and hom
        writeback-done reports do not hold snoops. A waiting snoop holds the output register with
        ``snpreq_valid`` low, and snoops keep the order of their forwards, so the snoops behind it wait too.
        Reports of other sets never hold a snoop.
+   * - G2
+     - puts an in-flight entry into a new snoop only after every flit of the data response of its previous
+       snoop has left the TX pins.
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +339,16 @@ keep these rules. The testbench's device and host models keep the device and hom
      - serializes each line. It sends no forward of a line while another forward of that line is open, and
        none after the line's writeback has reached home until home has acknowledged it. It grants a line that
        its directory shows as the device's only as an upgrade of a Shared copy that the device still holds.
+   * - H6
+     - takes the data of a writeback only when its directory shows the line as the device's at the
+       acknowledgment. Otherwise it acknowledges the writeback and drops the data, which is a copy kept under
+       D9 after home already received the line.
 
 A core reset loses every transaction in flight at the gateway: forwards, grants, snoop answers and
 writebacks that home has not acknowledged. Home re-issues the forwards and grants that it lost as part of
-the link's own recovery, outside this block, and the device recovers its writebacks by D8.
+the link's own recovery, outside this block. The device recovers its writebacks by D8 and the lines of its
+present RdOwn and Inv answers by D9. A re-issued forward of such a line then finds the line in the device
+or in the race tracker and returns it, or the writeback reaches home first and home holds the line.
 
 Note that the epoch in the snoop ID is one bit. An answer to a snoop sent two core resets earlier would carry
 the current epoch again, so the device must answer every snoop of one epoch before the second core reset
@@ -367,11 +381,14 @@ one edge. A reset must stay asserted for at least 8 cycles of its clock with the
        the other transactions in flight.
      - ``snprsp_ready``, ``wb_ready``, ``snpreq_valid`` and ``cmp_valid`` are low, TX sends idle flits and
        RX flits are discarded. AXI4-Lite answers, and STATUS reads 0x0000_0002, or 0x0000_000A while the RX
-       drain waits.
+       drain waits. A flit captured just before ``rx_fclk`` stops is taken when the clock runs again, and in
+       the sweep its forwards and grants count as protocol errors (bit 4).
      - The sweep starts at the fifth edge after the pin rises. The sequence below follows.
    * - ``cfg_rst_n``
      - A transaction in progress at the third ``cfg_clk`` edge after the pin falls is dropped without a
-       response.
+       response. A response that transfers at the third edge completes its transaction, and CONFIG holds its
+       reset value from that edge. Of a write whose address or data alone was accepted, the slave forgets
+       that half, and the master must offer it again.
      - All AXI4-Lite ready and valid outputs are low. The core runs on with CONFIG at its reset value.
      - The AXI4-Lite outputs stay low up to the fifth edge after the pin rises. An access offered earlier
        waits, with valid held, and then completes normally.
@@ -380,8 +397,8 @@ one edge. A reset must stay asserted for at least 8 cycles of its clock with the
 32 ``rx_fclk`` cycles with ``core_clk`` running, so that the drain ends before release. If it is released
 earlier, flits stay ignored until the drain ends and STATUS bit 3 clears. The drain cannot end while
 ``core_rst_n`` is asserted, so after a release of ``rx_rst_n`` during a core reset no flit is accepted until
-the core reset ends. Counted in ``rx_fclk`` edges after ``core_rst_n`` rises, flits at the first six edges
-are then ignored, those at the seventh and eighth may be accepted or ignored, each whole and in order, and
+the core reset ends. Counted in ``rx_fclk`` edges after ``core_rst_n`` rises, flits at the first five edges
+are then ignored, those at the sixth to eighth may be accepted or ignored, each whole and in order, and
 flits from the ninth edge on are accepted. STATUS bit 3 clears by the thirteenth ``core_clk`` edge.
 
 After ``core_rst_n`` the gateway goes through these steps.
@@ -390,7 +407,8 @@ After ``core_rst_n`` the gateway goes through these steps.
    reserved messages that arrive during the sweep are dropped, counted as protocol errors (bit 4) and not
    credited back, and WbAck and credit returns are ignored, as in step 3.
 2. Within 300 ``core_clk`` cycles of the pin rising, the reset-done report is offered on ``cmp_*`` and a
-   credit initialization leaves on TX. ``snprsp_ready`` and ``wb_ready`` follow their normal rules from then.
+   credit initialization leaves on TX. ``snprsp_ready`` and ``wb_ready`` follow their normal rules from the
+   cycle before that offer, and a writeback taken then is number 0.
 3. From then until the host's credit initialization arrives on RX, TX sends nothing but idle flits, and
    the gateway accepts writebacks but does not send them. RX forwards and grants are dropped, counted as protocol
    errors and not credited back. WbAck and credit returns are ignored, and so is a host credit initialization
@@ -539,11 +557,13 @@ those edges may fall either way.
 In-flight table
 ---------------
 
-A write to IFT_INDEX clears IFT_DATA0 bit 31 and starts a read of the entry. The read waits for a cycle in
+A write to IFT_INDEX that sets byte 0 clears IFT_DATA0 bit 31 and starts a read of the entry. Other writes
+change nothing. The read waits for a cycle in
 which the pipeline does not use the table, so under a stream that writes it every cycle it can wait for the
 length of the stream. When the read is done, IFT_DATA0 to IFT_DATA2 hold the entry and bit 31 of IFT_DATA0
 reads 1. An entry that has not been written since power-up reads an undefined value. A read that is still
-pending at a core reset is dropped, and bit 31 stays 0.
+pending at a core reset is dropped, and bit 31 stays 0. A read still pending at ``cfg_rst_n`` completes
+after it, for the entry that IFT_INDEX names then.
 
 .. list-table::
    :header-rows: 1
@@ -604,8 +624,8 @@ specification, section Lookup pipeline, gives the decisions that these outcomes 
        grant-installed report has been transferred on ``cmp_*`` (G1). A grant of another line of the same
        set that was ahead of the forward holds the snoop in the same way. A grant of another set does not.
    * - grant while ``cmp_ready`` is low
-     - A grant takes a grant report slot at L0. Once the slots are full, the grant waits at the head of
-       the RX queue until a report transfers, and the forwards and grants behind it wait too, in RX order.
+     - A grant takes a grant report slot at L0. Once fewer than two slots are free, the grant waits at the
+       head of the RX queue until a report transfers, and the forwards and grants behind it wait too, in RX order.
    * - grant into a full set
      - An accepted writeback passes L0 before any grant, so a writeback of the set accepted before the
        grant's L0 cycle frees its way first. A grant that still finds four valid ways is refused with a

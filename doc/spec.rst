@@ -657,8 +657,8 @@ Buffers and memories
    * - writeback buffer
      - ``fakeram7_64x256``
      - 33.25 x 46.80
-     - A line is two rows (row 2s and 2s+1 for slot s), written in two cycles without a TX read and read in
-       two for TX. With four accesses per line, a long stream of writebacks to home is held to one line every
+     - A line is two rows (row 2s and 2s+1 for slot s), written in two cycles without a TX read, and never
+       while a data response from this buffer is picked, and read in two for TX. With four accesses per line, a long stream of writebacks to home is held to one line every
        four cycles, although ``wb_*`` takes a short burst at one every second cycle.
    * - in-flight table 0 to 2
      - ``fakeram7_64x28``
@@ -754,12 +754,14 @@ per core cycle, TX can carry the mix when
 
    2D + 0.25 (C + R) + 3W <= 1 flit per cycle.
 
-The writeback term is an upper bound, because slots 1 to 3 of the header flit can carry other messages.
+The writeback term is an upper bound only while no data response waits, because slots 1 to 3 of the header
+flit can carry other messages. Among waiting data responses a writeback can take four flits, because a
+forward buffer write can hold back the next response's first read by a cycle.
 
 Each data response returns one pending queue credit in its header (P[5]). A credit-return message carries all
-pending credits. It is sent when at least ``CONFIG.CREDIT_BATCH`` credits are pending (2 after reset), or when
-any are pending and TX would otherwise send an idle flit. Credit returns sent in place of an idle flit cost
-no budget.
+pending credits. It rides in the next message flit once at least ``CONFIG.CREDIT_BATCH`` credits are pending
+(2 after reset), and rule 7 sends it once any are pending. It never goes ahead of a data response. Credit
+returns sent in place of an idle flit cost no budget.
 
 The scheduler chooses each flit by the first rule that applies:
 
@@ -767,7 +769,8 @@ The scheduler chooses each flit by the first rule that applies:
 2. Send the gateway's credit initialization, once after each core reset.
 3. Send idle flits until the host's credit initialization has arrived.
 4. Send a writeback header when a writeback with its line in the buffer and a writeback credit is ready,
-   alternating with data responses while both are ready.
+   unless a data response is picked and the last of the two to leave was a writeback. Writebacks and data
+   responses therefore alternate while both are ready.
 5. Send a message flit when four or more completions wait.
 6. Send a data response, taking the ready in-flight entries round robin.
 7. Send a message flit with the waiting completions, or with a credit return when credits are pending.
@@ -777,6 +780,13 @@ also under rule 7 when no completion waits. The header flit of a writeback fills
 way. The scheduler sees a writeback as ready in the cycle after the second row of its line is written into
 the writeback buffer. The round robin of rule 6 moves past an entry when the scheduler picks it, which is
 before the entry is sent.
+
+The scheduler picks one data response at a time and keeps it until it is sent. A picked response from the
+forward buffer waits one cycle when the low half is being written, and keeps its turn against writebacks,
+so that cycle carries a message flit under rule 7 or an idle flit. While a response from the writeback
+buffer is picked, the writeback buffer writes no row, so the response starts at its turn however many
+writebacks arrive. With TX free, the first flit of a data response reaches the TX pins 8 core cycles after
+the edge that takes its present answer.
 
 The requirement's two throughput targets are measured separately, with a stream for each.
 
@@ -912,8 +922,9 @@ Forecourt-HFG interface, section Resets.
 ``core_rst_n``
    All transactions in flight at the gateway are lost, including writebacks that home has not yet
    acknowledged. Home re-issues the forwards and grants it lost as part of the link's own recovery, outside
-   this block, and the device writes back again every line whose writeback-done report it has not received
-   (rule D8 of Forecourt-HFG interface). The read side of the elastic buffer follows the synchronized write
+   this block. The device writes back again every line whose writeback-done report it has not received, and
+   every line that it gave up in a present RdOwn or Inv answer and still keeps (rules D8 and D9 of
+   Forecourt-HFG interface). The read side of the elastic buffer follows the synchronized write
    pointer, so queued flits are discarded without a pointer jump, even with ``rx_fclk`` stopped. The epoch
    bit flips at the first edge after the reset ends, so answers to snoops sent before the reset are
    discarded. A sweep of 256 cycles clears the four tag banks. Until it ends, ``snprsp_ready``, ``wb_ready``,

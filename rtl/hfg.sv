@@ -258,7 +258,7 @@ module hfg
   logic                                wb_sequence_read;
   logic [5:0]                          wb_read_row;
   logic [HALF_LINE_BITS-1:0]           wb_read_data;
-  logic                                wb_write_pending;
+  logic                                wb_read_waiting;
   logic                                wb_written_valid;
   logic [4:0]                          wb_written_slot;
   logic                                wb_buffer_active;
@@ -702,9 +702,9 @@ module hfg
     .line_ready    (wb_line_ready),
     .read          (wb_read),
     .sequence_read (wb_sequence_read),
+    .read_waiting  (wb_read_waiting),
     .read_row      (wb_read_row),
     .read_data     (wb_read_data),
-    .write_pending (wb_write_pending),
     .written_valid (wb_written_valid),
     .written_slot  (wb_written_slot),
     .active        (wb_buffer_active)
@@ -749,7 +749,7 @@ module hfg
     .sent_valid          (sent_valid),
     .sent_index          (sent_index),
     .fb_low_busy         (fb_low_busy),
-    .wb_write_pending    (wb_write_pending),
+    .wb_read_waiting     (wb_read_waiting),
     .fb_low_read         (fb_low_read),
     .fb_low_entry        (fb_low_entry),
     .fb_high_read        (fb_high_read),

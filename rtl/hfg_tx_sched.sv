@@ -50,7 +50,7 @@ module hfg_tx_sched
 
   // Buffer ports
   input  logic                   fb_low_busy,
-  input  logic                   wb_write_pending,
+  output logic                   wb_read_waiting,
   output logic                   fb_low_read,
   output logic [5:0]             fb_low_entry,
   output logic                   fb_high_read,
@@ -190,7 +190,11 @@ module hfg_tx_sched
   assign batch = (credit_batch == 4'd0) ? 4'd1 : credit_batch;
   assign credit_due = queue_pending >= {1'b0, batch};
   assign writeback_ok = header_ready && wb_credits_any;
-  assign data_ok = pick_valid && (picked_from_wb ? !wb_write_pending : !fb_low_busy);
+  assign data_ok = pick_valid && (picked_from_wb || !fb_low_busy);
+
+  // Hold the writeback buffer's line writes while its response waits, so that a stream of writebacks cannot
+  // keep the response from starting
+  assign wb_read_waiting = pick_valid && picked_from_wb;
 
   // The gateway's credit initialization needs the sweep to have ended, and every later flit needs it sent, so
   // the flits after it do not wait for the sweep flag.
@@ -198,14 +202,15 @@ module hfg_tx_sched
   assign send_init = sequence_idle && !init_sent && sweep_done;
   assign open = sequence_idle && init_sent && host_init;
 
-  // Take in order: a writeback header on its turn or with no data response ready, a full flit of completions,
-  // a data response, then what messages wait. A credit return below the batch goes only in place of an idle
-  // flit. The choices are written out flat, so that each is a short function of registers.
+  // Take in order: a writeback header on its turn or with no data response picked, a full flit of completions,
+  // a data response, then what messages wait. A picked response that a forward buffer write holds back keeps
+  // its turn, so that cycle carries messages or an idle flit. A credit return below the batch goes only in
+  // place of an idle flit. The choices are written out flat, so that each is a short function of registers.
   always_comb begin
     logic header_wins;
     logic idle_message;
 
-    header_wins = writeback_ok && (!data_ok || writeback_turn);
+    header_wins = writeback_ok && (!pick_valid || writeback_turn);
     idle_message = !data_ok && (completion_any || (queue_pending != 5'd0));
     send_header = open && header_wins;
     send_message = open && !header_wins && (urgent || idle_message);
@@ -360,8 +365,8 @@ module hfg_tx_sched
     endcase
   end
 
-  // Tell the writeback buffer of the reads of a sequence under way. A data response from the writeback buffer
-  // starts only while the buffer holds no line to write, so these are the only reads that meet a write.
+  // Tell the writeback buffer of the reads of a sequence under way. The buffer writes nothing while a response
+  // from it waits, so these and that response's first read are the only reads that meet a held line.
   assign wb_sequence_read = (sequence_state == SEQUENCE_WB_FIRST) || (sequence_state == SEQUENCE_WB_SECOND)
                             || ((sequence_state == SEQUENCE_DATA) && sequence_from_wb);
 

@@ -16,10 +16,10 @@ module hfg_wb_buffer
   // TX reads, one row a cycle
   input  logic                      read,
   input  logic                      sequence_read,
+  input  logic                      read_waiting,
   input  logic [5:0]                read_row,
   output logic [HALF_LINE_BITS-1:0] read_data,
 
-  output logic                      write_pending,
   output logic                      written_valid,
   output logic [4:0]                written_slot,
   output logic                      active
@@ -37,14 +37,14 @@ module hfg_wb_buffer
   logic                      data_clk;
   logic                      sram_clk;
 
-  // Write the staged line as rows 2s and 2s+1 in cycles without a TX read. While a line is held, TX reads only
-  // within a sequence that it planned a cycle earlier, so the write waits only for those reads. TX learns of
-  // the written line a cycle later, which keeps its own read decision off its writeback queue.
-  assign write = held && !sequence_read;
+  // Write the staged line as rows 2s and 2s+1 in cycles without a TX read. TX starts a read of its own only
+  // while a response from this buffer waits, so the write also waits then, and the reads of a sequence that
+  // TX planned a cycle earlier are the only others it meets. TX learns of the written line a cycle later,
+  // which keeps its own read decision off its writeback queue.
+  assign write = held && !sequence_read && !read_waiting;
   assign written = write && high_half;
   assign line_ready = !held || written;
   assign load = line_valid && line_ready;
-  assign write_pending = held;
   assign active = held || written_valid;
 
   hfg_clock_gate u_control_gate (
