@@ -13,7 +13,10 @@ specification, section Race tracker, Entry clock), made against the requirements
 into the specification before its RTL, by a reviewer who had no part in the change. Findings R33 to R37 come
 from a review, made the same way, of the clock gates for two groups of ungated control registers (section
 Power and test). That change was built in run 34 and taken out again for release 1.3, so findings R33 to
-R37 apply to it when it returns.
+R37 apply to it when it returns. Findings R39 to R50 come from a review, made the same way, of the TX
+scheduler's turn rule and of the device and home rules for a core reset that falls while a present answer
+is in flight (Forecourt-HFG specification, section TX budget and throughput, and Forecourt-HFG interface,
+sections Device and home rules and Resets), before the testbench and the models were changed.
 
 Two changes to the plan's pipeline were made later to meet the ``core_clk`` period, and were reviewed on their
 own with rule G1: the fourth lookup stage, with the tag compare in L1, and the register that stages decode's
@@ -343,4 +346,98 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - The RTL is right and the comment is wrong. The comment was mended for release 1.4 (commit
        ``47a0c01``); synthesis gives the same netlist byte for byte.
      - rx_reset
+     - closed
+   * - R39
+     - A line kept under D9 is released neither by its own writeback nor by a later grant. The device answers
+       RdOwn X present on entry 5 while its upgrade request for X is on its way, is granted X, writes new data,
+       and entry 5 is not reused. A core reset then writes X back twice, with the new and the kept data, and
+       home can take the stale copy last.
+     - high
+     - D9 ends the keeping at a grant-installed report of the line (home grants no line while a forward of it is
+       open, H5) and when a writeback of the kept data is accepted, after which D8 covers it.
+     - core_reset; model ``messages``
+     - open
+   * - R40
+     - With a one-bit epoch, a snoop after a second core reset carries the epoch of the answer again and would
+       release a kept line whose data response the first reset lost.
+     - high
+     - D9 releases a kept line only by a snoop with no reset-done report between the answer and that snoop.
+     - model ``messages``
+     - open
+   * - R41
+     - After a reset-done report, a forward re-issued for a kept line before its flush writeback is presented is
+       snooped in recovery and answered absent, because the device's copy is invalid. It completes without data,
+       and H6 then drops the flush writeback.
+     - high
+     - D10: from the reset-done report until its writeback is presented, a line that D8 or D9 writes back counts
+       as a writeback queued inside the device (D2) and is answered present with the kept data.
+     - core_reset; model ``messages``
+     - open
+   * - R42
+     - An answer given after a reset to a snoop of the previous epoch is discarded by the gateway. A device that
+       answers it present gives up a line that it has since been granted again, and the data is lost.
+     - high
+     - D11: the device answers such snoops absent and changes no line for them.
+     - core_reset; model ``messages``
+     - open
+   * - R43
+     - A forward lost in a core reset never completes, so H1 holds the acknowledgment of the line's flush
+       writeback, and H5 holds the re-issue of the forward until that acknowledgment: home deadlocks.
+     - high
+     - H7: a forward lost in a core reset counts as completed for H1 and H5. Home drops writebacks that it has
+       not acknowledged at the reset (D8 sends them again), and re-issues a lost forward only after
+       acknowledging a writeback of its line that reached it first, serving the request from memory when that
+       writeback made the line home's.
+     - model ``messages``
+     - open
+   * - R44
+     - Rule 6 does not say when a drop-flagged response is ready. Picked before its own writeback has left, it
+       could never be sent, and the writeback could never leave under the turn rule.
+     - high
+     - The specification states that a drop-flagged response becomes ready only in the cycle after the last flit
+       of its writeback, as ordering rule 4 already requires.
+     - races
+     - open
+   * - R45
+     - H6 does not define "the device's". Read as Exclusive only, it would drop the writeback that D2 keeps
+       after a RdShared answer.
+     - medium
+     - H6 names Exclusive or Shared, and gives the kept copy of D9 as an example only.
+     - none needed (text)
+     - closed
+   * - R46
+     - Under a steady stream of data responses fewer than four completions can wait for as long as the stream
+       lasts, because rule 5 needs four and rule 7 ranks below rule 6.
+     - medium
+     - None in this change, which adds no rule. An age limit on waiting completions is the fix proposed for a
+       later change.
+     - none
+     - open: not in this change
+   * - R47
+     - "It never goes ahead of a data response" is false for a credit return that rides in a rule 5 message flit
+       or a writeback header.
+     - low
+     - The specification says that a credit return never takes a data response's turn.
+     - none needed (text)
+     - closed
+   * - R48
+     - The writeback buffer's row says a line is written in two cycles without a TX read, and also never while a
+       response from the buffer is picked. A pick between the two row writes breaks one of them.
+     - low
+     - The row says that the two writes need not be consecutive.
+     - none needed (text)
+     - closed
+   * - R49
+     - D5 sends the marker at once if the device held no line, but lines of D8 and D9 must still be written back
+       before it.
+     - low
+     - D5 says "at once if it has nothing to write back".
+     - none needed (text)
+     - closed
+   * - R50
+     - D8's boundary names ``core_rst_n``, which the device does not see on its channels.
+     - low
+     - None. The accelerator drives ``core_rst_n`` and its device side sees it, and a writeback taken in the
+       cycle before the reset-done report is numbered 0 (section Resets, step 2).
+     - none needed (text)
      - closed

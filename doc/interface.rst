@@ -286,7 +286,7 @@ keep these rules. The testbench's device and host models keep the device and hom
      - neither uses nor evicts a granted line before the grant-installed report for it on ``cmp_*``.
    * - D5
      - after each reset-done report, writes back each line that it held from before the reset and then sends
-       one flush marker, at once if it held none.
+       one flush marker, at once if it has nothing to write back.
    * - D6
      - takes every report on ``cmp_*`` without waiting for another interface. ``cmp_ready`` never waits for a
        snoop, a writeback or a request of the device.
@@ -297,10 +297,20 @@ keep these rules. The testbench's device and host models keep the device and hom
        writes back again every line whose writeback was accepted before ``core_rst_n`` rose and whose
        writeback-done report had not arrived, as part of the flush of D5 and before the marker.
    * - D9
-     - keeps the data of each line that it gives up in a present answer to a RdOwn or Inv, without using it,
-       until a later snoop of the same epoch arrives with the same in-flight entry (G2). After a reset-done
-       report it writes back every line that it still keeps, as part of the flush of D5 and before the
-       marker. It requests a kept line again only after writing it back, and D7 then applies.
+     - keeps the data of each line that it gives up in a present answer to a RdOwn or Inv, without using it.
+       The line stays kept until a later snoop of the same epoch arrives with the same in-flight entry and no
+       reset-done report came between (G2), until a grant-installed report of the line arrives, or until a
+       writeback of the kept data is accepted, after which D8 covers it. After a reset-done report it writes
+       back every line that it still keeps, as part of the flush of D5 and before the marker. It requests a
+       kept line again only after writing it back, and D7 then applies. With 64 in-flight entries at most 64
+       lines of one epoch are kept, and those of the previous epoch until their writebacks are accepted.
+   * - D10
+     - counts a line that D8 or D9 makes it write back after a reset-done report as a writeback queued inside
+       it under D2, until that writeback is presented. A snoop of such a line is answered present with the
+       kept data, and after a RdOwn or Inv the writeback is cancelled and the line is kept again under D9.
+   * - D11
+     - answers absent every snoop that it received before a reset-done report and answers after it, and
+       changes no line for such a snoop. The gateway discards these answers by their epoch.
 
 .. list-table::
    :header-rows: 1
@@ -338,17 +348,25 @@ keep these rules. The testbench's device and host models keep the device and hom
    * - H5
      - serializes each line. It sends no forward of a line while another forward of that line is open, and
        none after the line's writeback has reached home until home has acknowledged it. It grants a line that
-       its directory shows as the device's only as an upgrade of a Shared copy that the device still holds.
+       its directory shows as the device's only as an upgrade of a Shared copy that the device still holds,
+       and grants no line while a forward of that line is open.
    * - H6
-     - takes the data of a writeback only when its directory shows the line as the device's at the
-       acknowledgment. Otherwise it acknowledges the writeback and drops the data, which is a copy kept under
-       D9 after home already received the line.
+     - takes the data of a writeback only when its directory shows the line as the device's, Exclusive or
+       Shared, at the acknowledgment. Otherwise it acknowledges the writeback and drops the data, for example
+       a copy kept under D9 after home already received the line.
+   * - H7
+     - counts every forward that it sent before the gateway's credit initialization and has not seen
+       completed as lost, and as completed for H1 and H5. It drops the writebacks that it has received and
+       not acknowledged, which the device writes back again by D8. It re-issues a lost forward only after
+       acknowledging any writeback of the line that reaches it first, and serves the request from its own
+       copy when that writeback has made the line home's.
 
 A core reset loses every transaction in flight at the gateway: forwards, grants, snoop answers and
 writebacks that home has not acknowledged. Home re-issues the forwards and grants that it lost as part of
 the link's own recovery, outside this block. The device recovers its writebacks by D8 and the lines of its
 present RdOwn and Inv answers by D9. A re-issued forward of such a line then finds the line in the device
-or in the race tracker and returns it, or the writeback reaches home first and home holds the line.
+(D10) or in the race tracker and returns it, or the writeback reaches home first and home serves the
+request from memory (H7).
 
 Note that the epoch in the snoop ID is one bit. An answer to a snoop sent two core resets earlier would carry
 the current epoch again, so the device must answer every snoop of one epoch before the second core reset

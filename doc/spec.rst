@@ -657,8 +657,9 @@ Buffers and memories
    * - writeback buffer
      - ``fakeram7_64x256``
      - 33.25 x 46.80
-     - A line is two rows (row 2s and 2s+1 for slot s), written in two cycles without a TX read, and never
-       while a data response from this buffer is picked, and read in two for TX. With four accesses per line, a long stream of writebacks to home is held to one line every
+     - A line is two rows (row 2s and 2s+1 for slot s), read in two consecutive cycles for TX and written in
+       two cycles without a TX read. The two writes need not be consecutive, because no row is written while
+       a data response from this buffer is picked. With four accesses per line, a long stream of writebacks to home is held to one line every
        four cycles, although ``wb_*`` takes a short burst at one every second cycle.
    * - in-flight table 0 to 2
      - ``fakeram7_64x28``
@@ -760,7 +761,8 @@ forward buffer write can hold back the next response's first read by a cycle.
 
 Each data response returns one pending queue credit in its header (P[5]). A credit-return message carries all
 pending credits. It rides in the next message flit once at least ``CONFIG.CREDIT_BATCH`` credits are pending
-(2 after reset), and rule 7 sends it once any are pending. It never goes ahead of a data response. Credit
+(2 after reset), and rule 7 sends it once any are pending. A credit return never takes a data response's
+turn. Credit
 returns sent in place of an idle flit cost no budget.
 
 The scheduler chooses each flit by the first rule that applies:
@@ -783,9 +785,10 @@ before the entry is sent.
 
 The scheduler picks one data response at a time and keeps it until it is sent. A picked response from the
 forward buffer waits one cycle when the low half is being written, and keeps its turn against writebacks,
-so that cycle carries a message flit under rule 7 or an idle flit. While a response from the writeback
-buffer is picked, the writeback buffer writes no row, so the response starts at its turn however many
-writebacks arrive. With TX free, the first flit of a data response reaches the TX pins 8 core cycles after
+so that cycle carries a message flit under rule 7 or an idle flit. A drop-flagged response becomes ready only in the
+cycle after the last flit of its writeback, so it never waits for its own writeback once picked. While a
+response from the writeback buffer is picked, that buffer writes no row, so the response starts at its turn
+however many writebacks arrive. With TX free, the first flit of a data response reaches the TX pins 8 core cycles after
 the edge that takes its present answer.
 
 The requirement's two throughput targets are measured separately, with a stream for each.
@@ -1111,7 +1114,7 @@ test, and its commit names that reason.
    * - die
      - 169.182 x 235.17 um (39,787 um2)
 
-Three RTL changes have been made since the freeze, and one of them was taken out again. They are listed
+Four RTL changes have been made since the freeze, and one of them was taken out again. They are listed
 with their reasons.
 
 .. list-table::
@@ -1134,6 +1137,12 @@ with their reasons.
      - A comment only: the elastic buffer's note on when writes resume after ``rx_rst`` said that they resume
        inside the reset, while the logic holds them off until it ends (Forecourt-HFG design review, finding
        R38). Synthesis gives the same netlist byte for byte, and the equivalence check of release 1.4 passes.
+   * - ``51bae99``
+     - The TX scheduler keeps a picked data response's turn against writebacks, and the writeback buffer
+       writes no row while a response from it is picked (section TX budget and throughput). The reason is a
+       failing case at the ports of release 1.4: under a stream of device evictions, writeback headers took two
+       of every three TX turns, and once a drop-flagged response was picked, 95 writebacks left in a row while
+       data responses waited up to about 680 cycles.
 
 The hold closure after the freeze (run 13) kept the RTL and the outline and changed the layout. Its
 hold buffers fell from 10,604 to 3,506, the cells after layout to 52,705 and the standard-cell area to
