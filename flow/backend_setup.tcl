@@ -74,20 +74,36 @@ proc set_backend_routing {} {
     set_global_routing_layer_adjustment M6 0.0
 }
 
-# Route globally, and fail on any overflow that the congestion report lists.
+# Route globally, and fail on any overflow that the congestion report lists. The report also lists
+# edges used exactly to their capacity, which already holds back the detailed router's share, so
+# those are printed and pass; an entry without its capacity and usage fails.
 proc route_without_overflow {report args} {
     file delete -force $report
     global_route -congestion_report_file $report {*}$args
     set overflow 0
+    set full 0
     if {[file exists $report]} {
         set file [open $report]
-        set overflow [regexp -all {violation type:} [read $file]]
+        set text [read $file]
         close $file
+        foreach entry [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
+            if {![regexp {capacity:(\d+) usage:(\d+)} $entry -> capacity usage]} {
+                error "global route: no capacity and usage in the congestion entry '[string trim $entry]'"
+            }
+            set box ""
+            regexp {bbox = (\([^)]*\) - \([^)]*\))} $entry -> box
+            if {$usage > $capacity} {
+                incr overflow
+            } else {
+                incr full
+                puts "global route: edge at capacity $capacity, usage $usage, $box"
+            }
+        }
     }
     if {$overflow} {
         error "global route: $overflow gcell edges overflow, see $report"
     }
-    puts "global route: no overflow"
+    puts "global route: no overflow ($full edges at capacity)"
 }
 
 proc worst_slack {side} {
