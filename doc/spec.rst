@@ -1654,7 +1654,13 @@ written by someone other than the RTL's author. You choose a run with the plusar
    * - stalls
      - Full in-flight table and RX queue with answers held and then given out of order, answers given one at
        a time from the highest entry down, parked absent answers meeting grants of one bank at L0,
-       ``snpreq_ready`` and ``cmp_ready`` held low and at random, a full tracker with snoop back-pressure
+       ``snpreq_ready`` and ``cmp_ready`` held low and at random, a full tracker with snoop back-pressure,
+       and, last, read hits to 48 Shared lines that keep about a dozen data responses waiting while the
+       device evicts 160 Exclusive lines back to back and home sends a RdOwn of every fourth accepted
+       writeback. Writeback headers and data responses must alternate, TX may send an idle or rule-7 flit
+       while a response waits only in the one cycle of a forward buffer write, and each drop-flagged
+       response must start within 392 cycles of its writeback, which is 8 cycles to the pins and 6 flits
+       for each of the 64 in-flight entries (release 1.4 fails)
    * - banks
      - Snooped invalidates over random sets that visit the four banks in turn and in one bank, messages of
        one line and of one set back to back, a grant and then a forward of its line 0 to 4 messages apart, a
@@ -1674,7 +1680,12 @@ written by someone other than the RTL's author. You choose a run with the plusar
        host's credit initialization, recovery and the flush marker, and, last, WbAcks that home sent before
        a core reset and delivers after it, after the same lines were written back again into the same
        entries, in two rounds: ahead of the host's credit initialization and during the tag sweep; the
-       late WbAcks must free nothing (release 1.4, design review finding R26)
+       late WbAcks must free nothing (release 1.4, design review finding R26). Then five resets that fall a
+       cycle after present RdOwn or Inv answers for modified lines. Home re-issues the lost forwards in
+       recovery with the device's flush held, in recovery with its marker held, after the marker, and after
+       the flush writebacks are acknowledged, and each requester must get the modified line and never
+       memory's older copy. In the fifth reset the data responses have left TX, and home must drop the
+       device's stale copies (rules D9 and H6)
    * - core_reset_stopped
      - ``core_rst_n`` with ``rx_fclk`` stopped, so that no stale flit may be replayed
    * - cfg_reset

@@ -42,7 +42,14 @@ module hfg_device
     logic [511:0] data;
     bit           marker;
     bit           rewrite;
+    bit           kept;
+    bit           presented;
   } eviction_t;
+
+  typedef struct {
+    logic [39:0]  line;
+    logic [511:0] data;
+  } kept_t;
 
   typedef struct {
     logic [6:0]   id;
@@ -73,6 +80,7 @@ module hfg_device
   int          answer_release = -1;
   bit          absent_first = 0;
   bit          wb_hold = 0;
+  bit          marker_hold = 0;
   bit          stale_hold = 0;
   int          stale_release_after = 0;
   int          request_percent = 0;
@@ -89,6 +97,7 @@ module hfg_device
   int          line_request[logic [39:0]];
   int          set_used[logic [9:0]];
   eviction_t   evictions[$];
+  kept_t       kept[logic [6:0]];
   snoop_t      snoops[$];
   snoop_t      answer;
   bit          answer_active = 0;
@@ -143,7 +152,50 @@ module hfg_device
   endfunction
 
   function automatic bit line_idle(logic [39:0] line);
-    return !cache.exists(line) && !line_request.exists(line) && !writeback_outstanding(line);
+    return !cache.exists(line) && !line_request.exists(line) && !writeback_outstanding(line) && !kept_line(line);
+  endfunction
+
+  // Lines given up in a present RdOwn or Inv answer, kept by snoop ID (rule D9)
+  function automatic bit kept_line(logic [39:0] line);
+    foreach (kept[id]) if (kept[id].line == line) return 1;
+    return 0;
+  endfunction
+
+  function automatic void keep(logic [6:0] id, logic [39:0] line, logic [511:0] data);
+    kept[id] = '{line: line, data: data};
+  endfunction
+
+  function automatic eviction_t kept_eviction(logic [6:0] id);
+    eviction_t entry;
+    entry.line = kept[id].line;
+    entry.data = kept[id].data;
+    entry.marker = 0;
+    entry.rewrite = 0;
+    entry.kept = 1;
+    entry.presented = 0;
+    return entry;
+  endfunction
+
+  function automatic int write_back_all_kept();
+    logic [39:0] lines[$];
+    foreach (kept[id]) lines.push_back(kept[id].line);
+    foreach (lines[i]) void'(write_back_kept(lines[i]));
+    return lines.size();
+  endfunction
+
+  // Write a kept line back so that it can be requested again
+  function automatic bit write_back_kept(logic [39:0] line);
+    logic [6:0] found;
+    bit any = 0;
+    foreach (kept[id]) if (kept[id].line == line) begin
+      found = id;
+      any = 1;
+    end
+    if (!any) return 0;
+    evictions.push_back(kept_eviction(found));
+    hfg_ref_pkg::evicting[line] = 1;
+    kept.delete(found);
+    return 1;
   endfunction
 
   // Eviction: the line leaves the cache now and its way frees at acceptance
@@ -153,6 +205,8 @@ module hfg_device
     entry.data = cache[line].data;
     entry.marker = 0;
     entry.rewrite = 0;
+    entry.kept = 0;
+    entry.presented = 0;
     cache.delete(line);
     evictions.push_back(entry);
     hfg_ref_pkg::evicting[line] = 1;
@@ -164,6 +218,8 @@ module hfg_device
     entry.data = random_data();
     entry.marker = 1;
     entry.rewrite = 0;
+    entry.kept = 0;
+    entry.presented = 0;
     evictions.push_back(entry);
   endfunction
 
@@ -263,6 +319,37 @@ module hfg_device
     return requests.num() == 0 && evictions.size() == 0 && snoops.size() == 0 && !answer_active;
   endfunction
 
+  // A kept line answers like a writeback still queued inside the device (rule D2): present, and after
+  // RdOwn or Inv the queued copy is dropped and the line is kept again under the new snoop
+  function automatic bit answer_kept(int index);
+    logic [39:0] line = snoops[index].line;
+    bit giving_up = snoops[index].op != OP_RDSHARED;
+    logic [6:0] found;
+    int place = -1;
+    bit any = 0;
+    foreach (kept[id]) if (kept[id].line == line) begin
+      found = id;
+      any = 1;
+    end
+    foreach (evictions[i]) begin
+      if (place < 0 && evictions[i].kept && !evictions[i].presented && evictions[i].line == line) place = i;
+    end
+    if (!any && place < 0) return 0;
+    snoops[index].present = 1;
+    if (any) begin
+      snoops[index].data = kept[found].data;
+      if (giving_up) kept.delete(found);
+    end else begin
+      snoops[index].data = evictions[place].data;
+      if (giving_up) begin
+        evictions.delete(place);
+        hfg_ref_pkg::evicting.delete(line);
+      end
+    end
+    if (giving_up) keep(snoops[index].id, line, snoops[index].data);
+    return 1;
+  endfunction
+
   // Answer as the device state stands when the snoop is taken
   function automatic void resolve(int index);
     logic [39:0] line = snoops[index].line;
@@ -277,7 +364,12 @@ module hfg_device
         cache.delete(line);
         if (line_request.exists(line)) requests[line_request[line]].counted = 1;
         else set_adjust(line, -1);
+
+        // Keep the data until the in-flight entry returns in a snoop of this epoch (rule D9)
+        keep(snoops[index].id, line, snoops[index].data);
       end
+    end else if (answer_kept(index)) begin
+      note($sformatf("snoop %s of kept line %h answered with the kept copy", op_name(snoops[index].op), line));
     end else begin
       snoops[index].present = 0;
       snoops[index].data = random_data();
@@ -300,6 +392,9 @@ module hfg_device
     if (answer_active && !answer.stale && !answer.bogus && answer.id == entry.id)
       fail($sformatf("snoop ID %02h issued again while its answer is on snprsp", entry.id));
     snoop_seen(entry.id, entry.op, entry.line);
+
+    // The gateway reuses an entry only after the last answer's data has left TX (rule G2)
+    if (kept.exists(entry.id)) kept.delete(entry.id);
     snoops_received++;
     new_snoops++;
     snpreq_times.push_back($realtime);
@@ -338,7 +433,7 @@ module hfg_device
       end
 
       // A line written back again gave up its way at its first acceptance
-      if (!entry.rewrite) set_adjust(entry.line, -1);
+      if (!entry.rewrite && !entry.kept) set_adjust(entry.line, -1);
       foreach (snoops[i]) begin
         if (snoops[i].line == entry.line && snoops[i].wait_writeback) begin
           snoops[i].wait_writeback = 0;
@@ -356,12 +451,22 @@ module hfg_device
     // Write back again every line whose writeback-done report has not arrived, in acceptance order
     foreach (unreported[serial]) begin
       unreported[serial].rewrite = 1;
+      unreported[serial].kept = 0;
+      unreported[serial].presented = 0;
       evictions.push_back(unreported[serial]);
       hfg_ref_pkg::evicting[unreported[serial].line] = 1;
     end
     if (unreported.num() != 0) note($sformatf("%0d lines written back again after the reset", unreported.num()));
     unreported.delete();
     unreported_serial.delete();
+
+    // Write back every kept line (rule D9)
+    foreach (kept[id]) begin
+      evictions.push_back(kept_eviction(id));
+      hfg_ref_pkg::evicting[kept[id].line] = 1;
+    end
+    if (kept.num() != 0) note($sformatf("%0d kept lines written back after the reset", kept.num()));
+    kept.delete();
 
     foreach (cache[line]) if (!line_request.exists(line)) lines.push_back(line);
     foreach (lines[i]) evict(lines[i]);
@@ -392,6 +497,7 @@ module hfg_device
       CMP_GRANT_INSTALLED: begin
         if (data[27:12] != '0) fail($sformatf("grant installed report %h has nonzero fields", data));
         cmp_grant(data[9:0], 0, data[11:10]);
+        grants_open.delete(tag);
         if (!requests.exists(tag)) begin
           fail($sformatf("grant installed for device tag %0d, which the device never requested", tag));
           return;
@@ -407,6 +513,7 @@ module hfg_device
       CMP_GRANT_REFUSED: begin
         if (data[27:10] != '0) fail($sformatf("grant refused report %h has nonzero fields", data));
         cmp_grant(data[9:0], 1, 2'b00);
+        grants_open.delete(tag);
         if (requests.exists(tag)) begin
           line = requests[tag].line;
           if (requests[tag].counted) set_adjust(line, -1);
@@ -462,22 +569,15 @@ module hfg_device
     return choices[$urandom_range(choices.size() - 1, 0)];
   endfunction
 
-  // Core reset: answers to earlier snoops go stale and requests are lost
+  // Core reset: answers to earlier snoops go stale. Requests stay open, because home re-issues the grants
+  // that the gateway lost.
   function automatic void core_reset();
-    int tags[$];
     foreach (snoops[i]) begin
       snoops[i].stale = 1;
       if (!snoops[i].resolved) resolve(i);
       snoops[i].wait_writeback = 0;
     end
     if (answer_active) answer.stale = 1;
-    foreach (requests[tag]) tags.push_back(tag);
-    foreach (tags[i]) begin
-      if (requests[tags[i]].counted) set_adjust(requests[tags[i]].line, -1);
-      line_request.delete(requests[tags[i]].line);
-      requests.delete(tags[i]);
-    end
-    grant_requests.delete();
     reset_done_seen = 0;
     new_snoops = 0;
     stale_leads = answer_active ? 1 : 0;
@@ -543,10 +643,12 @@ module hfg_device
     snprsp_line <= answer_active ? answer.data : '0;
 
     // Head of the writeback queue stays on wb_* until accepted
-    if (evictions.size() != 0 && !(wb_hold && !wb_valid)) begin
+    if (evictions.size() != 0 && !(wb_hold && !wb_valid) &&
+        !(marker_hold && evictions[0].marker && !evictions[0].presented)) begin
       wb_valid <= 1'b1;
       wb_addr <= {evictions[0].line, 5'b00000, evictions[0].marker};
       wb_line <= evictions[0].data;
+      evictions[0].presented = 1;
     end else begin
       wb_valid <= 1'b0;
       wb_addr <= '0;

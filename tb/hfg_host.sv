@@ -45,10 +45,31 @@ module hfg_host
   } pending_t;
 
   typedef struct {
-    int          entry;
-    logic [39:0] line;
-    longint      ready_cycle;
+    int           entry;
+    logic [39:0]  line;
+    logic [511:0] data;
+    longint       ready_cycle;
   } ack_t;
+
+  typedef struct {
+    int          action;
+    logic [39:0] line;
+    logic [1:0]  op;
+    logic [9:0]  tag;
+    bit          exclusive;
+  } reissue_t;
+
+  typedef struct {
+    logic [39:0] line;
+    logic [1:0]  op;
+    longint      order;
+  } open_t;
+
+  typedef struct {
+    bit           response;
+    bit           drop;
+    logic [511:0] data;
+  } outcome_t;
 
   typedef struct {
     int  count;
@@ -71,6 +92,9 @@ module hfg_host
   bit          wb_credit_return = 1;
   int          credit_batch = CREDIT_BATCH_RESET;
   int          credit_delay_cycles = 0;
+  int          wb_credit_delay_min = 2;
+  int          wb_credit_delay_max = 0;
+  bit          reissue_hold = 0;
   real         rx_half_ns = 0.5;
   real         rx_period_ns = 1.0;
 
@@ -99,6 +123,25 @@ module hfg_host
   logic [255:0] response_low;
   int          wb_serial = 0;
   longint      response_cycles[$];
+  longint      credit_due[$];
+
+  // Forwards and grants that a core reset lost, sent again after the host's credit initialization
+  reissue_t    reissue[$];
+  int          reissue_lines[logic [39:0]];
+  int          reissued_tags[logic [39:0]];
+  open_t       open_forwards[int];
+
+  // Home's directory and memory
+  bit           device_lines[logic [39:0]];
+  longint       granted_order[logic [39:0]];
+  longint       sent_order = 0;
+  bit           received[logic [39:0]];
+  logic [511:0] memory[logic [39:0]];
+  logic [511:0] requester_copy[logic [39:0]];
+  outcome_t     outcomes[int];
+  bit           watched[int];
+  int           writebacks_taken = 0;
+  int           writebacks_dropped = 0;
   longint      busy_flits = 0;
   logic [3:0][63:0] rx_data;
   logic [3:0][1:0]  rx_ctl;
@@ -119,16 +162,23 @@ module hfg_host
 
   // Queries for the tests
   function automatic bit line_free(logic [39:0] line);
-    return !ack_lines.exists(line) && !queued_lines.exists(line) && line_forward_count(line) == 0;
+    return !ack_lines.exists(line) && !queued_lines.exists(line) && line_forward_count(line) == 0 &&
+           !reissue_lines.exists(line);
   endfunction
 
   function automatic int queued();
-    return credited.size() + plain.size();
+    return credited.size() + plain.size() + reissue.size();
   endfunction
 
   function automatic bit idle();
     return credited.size() == 0 && plain.size() == 0 && acks.size() == 0 && wb_owed == 0 &&
-           phase == PHASE_NONE;
+           credit_due.size() == 0 && reissue.size() == 0 && phase == PHASE_NONE;
+  endfunction
+
+  // Memory holds a copy of its own until a writeback is taken
+  function automatic logic [511:0] home_memory(logic [39:0] line);
+    if (memory.exists(line)) return memory[line];
+    return {8{24'hC0FFEE, line}};
   endfunction
 
   function automatic int alloc_tag();
@@ -144,12 +194,13 @@ module hfg_host
   endfunction
 
   // Requests queued by the tests; the reference model sees them in RX order
-  function automatic int send_forward(logic [39:0] line, logic [1:0] op);
+  function automatic int send_forward(logic [39:0] line, logic [1:0] op, bit first = 0);
     pending_t entry;
     int tag = alloc_tag();
     entry.message = forward_message(op, tag[9:0], 12'($urandom), line);
     entry.action = ACT_FORWARD;
-    credited.push_back(entry);
+    if (first) credited.push_front(entry);
+    else credited.push_back(entry);
     if (!queued_lines.exists(line)) queued_lines[line] = 0;
     queued_lines[line]++;
     queued_tags[tag] = 1;
@@ -196,10 +247,18 @@ module hfg_host
 
   // Acknowledge a writeback only after every earlier forward of its line has its answer
   function automatic void release_acks();
+    for (int i = 0; i < credit_due.size(); i++) begin
+      if (credit_due[i] <= cycle) begin
+        wb_owed++;
+        credit_due.delete(i);
+        i--;
+      end
+    end
     for (int i = 0; i < acks.size(); i++) begin
       if (acks_enabled && acks[i].ready_cycle <= cycle && line_forward_count(acks[i].line) == 0 &&
           !queued_lines.exists(acks[i].line)) begin
         pending_t entry;
+        home_writeback(acks[i].line, acks[i].data);
         entry.message = wback_message(acks[i].entry[4:0], acks[i].line);
         entry.action = ACT_WBACK;
         plain.push_back(entry);
@@ -214,17 +273,95 @@ module hfg_host
     end
   endfunction
 
+  // Take the data only while the line is the device's at the acknowledgment (rule H6). A line that home
+  // has since received from the device, in a data response or an earlier writeback, is dropped.
+  function automatic void home_writeback(logic [39:0] line, logic [511:0] data);
+    if (device_lines.exists(line)) begin
+      memory[line] = data;
+      device_lines.delete(line);
+      received[line] = 1;
+      writebacks_taken++;
+    end else if (received.exists(line)) begin
+      writebacks_dropped++;
+    end else begin
+      fail($sformatf("writeback of line %h, which home has not given the device", line));
+    end
+  endfunction
+
+  // Answers at home: the requester gets the line, and RdOwn and Inv take it from the device
+  function automatic void home_answer(logic [9:0] tag, bit response, bit drop, logic [511:0] data);
+    logic [39:0] line;
+    logic [1:0] op;
+    bit regranted;
+    if (!open_forwards.exists(int'(tag))) return;
+    line = open_forwards[int'(tag)].line;
+    op = open_forwards[int'(tag)].op;
+    requester_copy[line] = response ? data : home_memory(line);
+
+    // A grant sent after the forward gave the line to the device again
+    regranted = 0;
+    if (granted_order.exists(line)) regranted = granted_order[line] > open_forwards[int'(tag)].order;
+    if (op != OP_RDSHARED && !regranted) begin
+      device_lines.delete(line);
+      if (response) received[line] = 1;
+    end
+    if (watched.exists(int'(tag)))
+      outcomes[int'(tag)] = '{response: response, drop: drop, data: requester_copy[line]};
+    open_forwards.delete(int'(tag));
+  endfunction
+
+  // Send what a core reset lost once the credit initializations are exchanged, each line under rule H5
+  function automatic void take_reissued();
+    int tag;
+    logic [39:0] line;
+    bit earlier[logic [39:0]];
+    for (int i = 0; i < reissue.size(); i++) begin
+      line = reissue[i].line;
+      if (earlier.exists(line)) continue;
+      if (reissue[i].action == ACT_GRANT ? writeback_outstanding(line) :
+          (ack_lines.exists(line) || queued_lines.exists(line) || line_forward_count(line) != 0)) begin
+        earlier[line] = 1;
+        continue;
+      end
+      if (reissue[i].action == ACT_GRANT) begin
+        send_grant(reissue[i].tag, reissue[i].exclusive, line);
+      end else begin
+        tag = send_forward(line, reissue[i].op);
+        reissued_tags[line] = tag;
+        watched[tag] = 1;
+      end
+      reissue_lines[line]--;
+      if (reissue_lines[line] == 0) reissue_lines.delete(line);
+      reissue.delete(i);
+      i--;
+    end
+  endfunction
+
+  function automatic void reissue_push(int action, logic [39:0] line, logic [1:0] op, logic [9:0] tag,
+                                       bit exclusive);
+    reissue.push_back('{action: action, line: line, op: op, tag: tag, exclusive: exclusive});
+    if (!reissue_lines.exists(line)) reissue_lines[line] = 0;
+    reissue_lines[line]++;
+  endfunction
+
   function automatic void message_sent(pending_t entry, real capture);
     logic [63:0] data = entry.message.data;
     case (entry.action)
       ACT_FORWARD: begin
         forward_sent(data[61:52], data[63:62], data[39:0], data[51:40], capture);
+        open_forwards[int'(data[61:52])] = '{line: data[39:0], op: data[63:62], order: sent_order++};
         capture_ns[int'(data[61:52])] = capture;
         queued_tags.delete(int'(data[61:52]));
         queued_lines[data[39:0]]--;
         if (queued_lines[data[39:0]] == 0) queued_lines.delete(data[39:0]);
       end
-      ACT_GRANT: void'(grant_sent(data[57:48], data[61], data[39:0]));
+      ACT_GRANT: begin
+        void'(grant_sent(data[57:48], data[61], data[39:0]));
+        grants_open[int'(data[57:48])] = '{tag: data[57:48], line: data[39:0], exclusive: data[61]};
+        device_lines[data[39:0]] = 1;
+        granted_order[data[39:0]] = sent_order++;
+        received.delete(data[39:0]);
+      end
       ACT_WBACK: wback_sent(int'(data[44:40]));
       ACT_HOST_INIT: begin
         hfg_ref_pkg::host_init_sent = 1;
@@ -254,13 +391,14 @@ module hfg_host
       take_returned_credits();
       take_grant_requests();
       release_acks();
+      if (!expect_gateway_init && !awaiting_host_init && !reissue_hold) take_reissued();
       for (int slot = 0; slot < 4; slot++) begin
         if (slot_gap_percent != 0 && chance(slot_gap_percent)) continue;
         if (plain.size() != 0) begin
           entry = plain.pop_front();
           slots[slot] = entry.message;
           message_sent(entry, capture);
-        end else if (credited.size() != 0 && credits > 0) begin
+        end else if (credited.size() != 0 && credits > 0 && !expect_gateway_init && !awaiting_host_init) begin
           entry = credited.pop_front();
           credits--;
           credits_outstanding++;
@@ -352,6 +490,7 @@ module hfg_host
       TX_EMPTY: if (data != '0) fail($sformatf("empty TX slot %0d is %h, expected all zero", slot, data));
       TX_COMPLETION: begin
         if (data[59:10] != '0) fail($sformatf("completion message %h has nonzero reserved bits", data));
+        home_answer(data[9:0], 0, 0, '0);
         tx_completion(data[9:0]);
       end
       TX_CREDIT_RETURN: begin
@@ -378,13 +517,21 @@ module hfg_host
 
   function automatic void writeback_received();
     ack_t entry;
+    longint credit_cycle = cycle;
+
+    // Return the credit at once, or after a delay drawn for this writeback
+    if (wb_credit_delay_max != 0) begin
+      credit_cycle = cycle + longint'(random_range(wb_credit_delay_min, wb_credit_delay_max));
+      credit_due.push_back(credit_cycle);
+    end
     entry.entry = hfg_ref_pkg::writebacks[wb_serial].entry;
     entry.line = hfg_ref_pkg::writebacks[wb_serial].line;
-    entry.ready_cycle = cycle + longint'(random_range(ack_delay_min, ack_delay_max));
+    entry.data = hfg_ref_pkg::writebacks[wb_serial].data;
+    entry.ready_cycle = credit_cycle + longint'(random_range(ack_delay_min, ack_delay_max));
     acks.push_back(entry);
     ack_lines[entry.line] = 1;
     wb_received++;
-    wb_owed++;
+    if (wb_credit_delay_max == 0) wb_owed++;
     progress();
   endfunction
 
@@ -425,6 +572,7 @@ module hfg_host
                            kind));
           end else begin
             if (payload[5]) return_credits(1);
+            home_answer({payload[3:0], response_tag[5:0]}, 1, payload[4], {data, response_low});
             tx_response({payload[3:0], response_tag[5:0]}, payload[4], {data, response_low});
           end
           phase = PHASE_NONE;
@@ -469,6 +617,30 @@ module hfg_host
   // Core reset: everything in flight is lost and credits start again
   function automatic void core_reset();
     pending_t entry;
+    logic [63:0] data;
+    int forwards_lost = 0;
+    int grants_lost = 0;
+
+    // Home re-issues every grant and forward that the gateway lost, and keeps those it had not sent
+    foreach (grants_open[tag]) begin
+      reissue_push(ACT_GRANT, grants_open[tag].line, 2'b00, grants_open[tag].tag, grants_open[tag].exclusive);
+      grants_lost++;
+    end
+    grants_open.delete();
+    foreach (open_forwards[tag]) begin
+      reissue_push(ACT_FORWARD, open_forwards[tag].line, open_forwards[tag].op, 10'(tag), 0);
+      forwards_lost++;
+    end
+    open_forwards.delete();
+    foreach (credited[i]) begin
+      data = credited[i].message.data;
+      if (credited[i].action == ACT_GRANT) reissue_push(ACT_GRANT, data[39:0], 2'b00, data[57:48], data[61]);
+      else if (credited[i].action == ACT_FORWARD)
+        reissue_push(ACT_FORWARD, data[39:0], data[63:62], data[61:52], 0);
+    end
+    if (reissue.size() != 0)
+      note($sformatf("home re-issues %0d forwards and %0d grants lost at the gateway, %0d messages still queued",
+                     forwards_lost, grants_lost, reissue.size() - forwards_lost - grants_lost));
 
     // Keep the acknowledgments in flight for a late delivery
     if (late_acks) begin
@@ -490,6 +662,7 @@ module hfg_host
     plain.delete();
     acks.delete();
     ack_lines.delete();
+    credit_due.delete();
     queued_lines.delete();
     capture_ns.delete();
     queued_tags.delete();

@@ -330,8 +330,16 @@ package hfg_ref_pkg;
     end else if (id[6] != epoch) begin
       fail($sformatf("snoop ID %02h carries epoch %0d, expected %0d", id, id[6], epoch));
     end
-    if (snoop_forward.exists(entry))
-      fail($sformatf("in-flight entry %0d snooped again before its answer left on TX", entry));
+    // A snoop may reuse an in-flight entry only after the TX pins have carried the last flit of the data
+    // response of its previous snoop (G2). The host retires a response at the falling edge after its second
+    // flit, so a snoop that transfers at the edge that launches that flit still finds the entry here.
+    if (snoop_forward.exists(entry)) begin
+      if (forwards[snoop_forward[entry]].device_answered && forwards[snoop_forward[entry]].present)
+        fail($sformatf("snoop %02h transferred before the TX pins carried every flit of the data response %s%0d (G2)",
+                       id, "of the previous snoop of its in-flight entry, host tag ", snoop_forward[entry]));
+      else
+        fail($sformatf("in-flight entry %0d snooped again before its answer left on TX", entry));
+    end
     chosen = snoop_candidate(line);
     if (chosen < 0) begin
       fail($sformatf("snoop %s of line %h (ID %02h) with no forward that the tags or recovery would snoop",

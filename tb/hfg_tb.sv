@@ -293,6 +293,154 @@ module hfg_tb;
     end
   end
 
+  // The first flit of a data response can reach the TX pins 8 cycles after the edge that takes its present
+  // answer, and the turn checks count the response as waiting from then on
+  localparam int ANSWER_TO_PINS = 8;
+
+  // A drop-flagged response is picked within one round of the 64 in-flight entries, and each response
+  // ahead of it costs its own two flits and at most one writeback of up to four
+  localparam int DROP_BOUND = ANSWER_TO_PINS + 6 * IFT_ENTRIES;
+
+  bit          turn_check = 0;
+  longint      turn_ready[int];
+  longint      turn_answers[$];
+  logic [39:0] turn_drop_line[int];
+  longint      turn_wb_end[logic [39:0]];
+  int          turn_phase = 0;
+  logic [5:0]  turn_low_tag;
+  logic [39:0] turn_wb_line;
+  longint      turn_last_header = -1;
+  longint      turn_last_gap = -10;
+  longint      turn_responses = 0;
+  longint      turn_headers = 0;
+  longint      turn_contested = 0;
+  longint      turn_gaps = 0;
+  longint      turn_drops = 0;
+  longint      turn_drops_in_stream = 0;
+  longint      turn_fastest = 1000000;
+  longint      turn_worst_wait = 0;
+  longint      turn_worst_drop = 0;
+
+  function automatic void turn_reset();
+    turn_ready.delete();
+    turn_answers.delete();
+    turn_drop_line.delete();
+    turn_wb_end.delete();
+    turn_phase = 0;
+    turn_last_header = -1;
+    turn_last_gap = -10;
+  endfunction
+
+  // The oldest present answer whose response could have reached the pins by the given cycle
+  function automatic int turn_waiting(longint by);
+    int oldest = -1;
+    foreach (turn_ready[tag]) begin
+      if (turn_ready[tag] <= by && (oldest < 0 || turn_ready[tag] < turn_ready[oldest])) oldest = tag;
+    end
+    return oldest;
+  endfunction
+
+  function automatic void turn_started(int tag, longint start);
+    logic [39:0] line;
+    turn_responses++;
+    if (turn_ready.exists(tag)) begin
+      if (start < turn_ready[tag])
+        fail($sformatf("data response for host tag %0d reached the TX pins %0d cycles after its present answer, %s",
+                       tag, start - turn_ready[tag] + ANSWER_TO_PINS, "earlier than the specification's 8"));
+      if (start - turn_ready[tag] + ANSWER_TO_PINS < turn_fastest)
+        turn_fastest = start - turn_ready[tag] + ANSWER_TO_PINS;
+      if (start - turn_ready[tag] > turn_worst_wait) turn_worst_wait = start - turn_ready[tag];
+      turn_ready.delete(tag);
+    end
+    if (turn_drop_line.exists(tag)) begin
+      line = turn_drop_line[tag];
+      turn_drop_line.delete(tag);
+      turn_drops++;
+      if (device.evictions.size() != 0) turn_drops_in_stream++;
+      if (!turn_wb_end.exists(line)) begin
+        fail($sformatf("drop-flagged response for host tag %0d started before the last flit of its writeback", tag));
+        return;
+      end
+      if (start - turn_wb_end[line] > turn_worst_drop) turn_worst_drop = start - turn_wb_end[line];
+      if (start - turn_wb_end[line] > DROP_BOUND)
+        fail($sformatf("drop-flagged response for host tag %0d started %0d cycles after its writeback, bound %0d",
+                       tag, start - turn_wb_end[line], DROP_BOUND));
+    end
+  endfunction
+
+  function automatic void turn_flit();
+    logic [1:0] kind = tx_lane0_ctl;
+    logic [5:0] payload = {tx_lane3_ctl, tx_lane2_ctl, tx_lane1_ctl};
+    logic [3:0][63:0] lanes = {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data};
+    longint now = cycle;
+    int waiting;
+    int completions;
+    bit write;
+    string what;
+    while (turn_answers.size() != 0 && turn_answers[0] < now - ANSWER_TO_PINS) void'(turn_answers.pop_front());
+    case (turn_phase)
+      1: begin
+        turn_started(int'({payload[3:0], turn_low_tag}), now - 1);
+        turn_phase = 0;
+      end
+      2: turn_phase = 3;
+      3: begin
+        turn_wb_end[turn_wb_line] = now;
+        turn_phase = 0;
+      end
+      default: begin
+        if (kind == FLIT_RESPONSE) begin
+          turn_low_tag = payload;
+          turn_phase = 1;
+          turn_last_header = -1;
+        end else if (kind == FLIT_MESSAGE && lanes[0][63:60] == TX_WB_HEADER) begin
+          // Rule 4: a writeback header never follows another while a picked response waits
+          if (turn_last_header >= 0) begin
+            waiting = turn_waiting(turn_last_header - 1);
+            if (waiting >= 0)
+              fail($sformatf("writeback headers at cycles %0d and %0d in a row while the data response for %s",
+                             turn_last_header, now, $sformatf("host tag %0d waited from cycle %0d", waiting,
+                                                             turn_ready[waiting])));
+          end
+          if (turn_waiting(now) >= 0) turn_contested++;
+          turn_headers++;
+          turn_last_header = now;
+          turn_wb_line = lanes[0][39:0];
+          turn_phase = 2;
+        end else begin
+          // Idle flits and rule-7 message flits only while no response waits, except the one cycle in
+          // which a forward buffer write holds back a picked response
+          waiting = turn_waiting(now);
+          completions = 0;
+          for (int slot = 0; slot < 4; slot++) if (lanes[slot][63:60] == TX_COMPLETION) completions++;
+          if (waiting >= 0 && !(kind == FLIT_MESSAGE && completions == 4)) begin
+            write = 0;
+            foreach (turn_answers[i]) if (turn_answers[i] < now) write = 1;
+            if (turn_last_gap == now - 1 || !write) begin
+              if (kind == FLIT_IDLE) what = "idle";
+              else what = "message";
+              fail($sformatf("%s flit at cycle %0d while the data response for host tag %0d waited since cycle %0d",
+                             what, now, waiting, turn_ready[waiting]));
+            end
+            turn_gaps++;
+            turn_last_gap = now;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  always @(negedge tx_fclk) if (turn_check) turn_flit();
+
+  always @(posedge core_clk) begin
+    int tag;
+    if (turn_check && snprsp_valid && snprsp_ready && snprsp_present && snprsp_id[6] == epoch) begin
+      tag = snoop_tag(snprsp_id);
+      if (tag >= 0) turn_ready[tag] = cycle + 1 + ANSWER_TO_PINS;
+      turn_answers.push_back(cycle + 1);
+    end
+  end
+
   function automatic bit work_pending();
     return forwards.num() != 0 || host.queued() != 0 || !device.idle() || grants.size() != 0;
   endfunction
@@ -332,6 +480,16 @@ module hfg_tb;
     for (int set = 0; set < 1024; set++) if (bank < 0 || set % 4 == bank) sets.push_back(set);
     sets.shuffle();
     for (int i = 0; i < count && i < sets.size(); i++) lines.push_back(new_line(sets[i], kind));
+  endfunction
+
+  // Lines in distinct sets that the device neither holds nor has requested
+  function automatic void fresh_lines(ref logic [39:0] lines[$], input int count, input int kind);
+    int sets[$];
+    lines.delete();
+    for (int set = 0; set < 1024; set++) if (device.used_in_set(new_line(set, kind)) == 0) sets.push_back(set);
+    sets.shuffle();
+    for (int i = 0; i < count && i < sets.size(); i++) lines.push_back(new_line(sets[i], kind));
+    if (lines.size() < count) fail($sformatf("only %0d empty sets for %0d fresh lines", lines.size(), count));
   endfunction
 
   // Lines in distinct sets that visit the four banks in one shuffled order, so that any four consecutive
@@ -377,7 +535,8 @@ module hfg_tb;
 
   task automatic wait_forwards_done();
     longint start = cycle;
-    while (host.credited.size() != 0 || forwards.num() != 0 || grant_requests.size() != 0) begin
+    while (host.credited.size() != 0 || host.reissue.size() != 0 || forwards.num() != 0 ||
+           grant_requests.size() != 0) begin
       @(posedge core_clk);
       if (cycle - start > 30000) fail("outstanding forwards never answered");
     end
@@ -389,6 +548,8 @@ module hfg_tb;
     bit done;
     foreach (lines[i]) begin
       if (!device.cache.exists(lines[i]) && !device.line_request.exists(lines[i])) begin
+        // A line kept from a present RdOwn or Inv answer is written back before it is requested again
+        if (device.kept_line(lines[i])) void'(device.write_back_kept(lines[i]));
         while (!device.request(lines[i], exclusive)) begin
           @(posedge core_clk);
           if (cycle - start > 20000) fail($sformatf("device could not request line %h", lines[i]));
@@ -629,13 +790,21 @@ module hfg_tb;
     host.rx_enable = 0;
     device.quiet = 1;
     #(period_ns * (0.2 + 0.6 * random_range(0, 100) / 100.0));
+    core_reset_now(hold);
+  endtask
+
+  // Home takes stock of what the gateway lost before the reference model forgets it
+  task automatic core_reset_now(int hold);
+    mix_running = 0;
+    host.rx_enable = 0;
+    device.quiet = 1;
     core_rst_n = 1'b0;
     host.reset_pending = 1;
     device.in_core_reset = 1;
     note("core_rst_n asserted");
     cycles(8);
-    hfg_ref_pkg::core_reset();
     host.core_reset();
+    hfg_ref_pkg::core_reset();
     device.core_reset();
     core_quiet_check = 1;
     cycles(hold - 8);
@@ -1087,6 +1256,7 @@ module hfg_tb;
     int fill;
     int count;
     limit_cycles = 90000;
+    host.wb_credits_init = 255;
     bring_up();
     clear_counters();
     make_pool(pool, 240, -1, 0);
@@ -1274,7 +1444,142 @@ module hfg_tb;
     mix_forward_percent = 60;
     mix_running = 1;
     cycles(3000);
+    mix_running = 0;
+    drain();
+    device.snpreq_ready_percent = 100;
+    device.cmp_ready_percent = 100;
+    responses_against_writebacks();
     pass();
+  endtask
+
+  // Read hits to 48 Shared lines keep about a dozen data responses waiting while 160 Exclusive lines are
+  // evicted back to back, and every fourth accepted writeback meets a RdOwn of its line
+  task automatic responses_against_writebacks();
+    logic [39:0] shared[$];
+    logic [39:0] owned[$];
+    logic [511:0] evicted[logic [39:0]];
+    bit raced[logic [39:0]];
+    longint start;
+    longint last_note;
+    longint received;
+    int taken;
+    int dropped;
+    real worst_rdown_ns = 0.0;
+    real accepted_ns[int];
+    int seen;
+    int accepted = 0;
+    int next = 0;
+    int tag;
+    int raced_tags[$];
+    bit running = 1;
+
+    note("data responses against a stream of writebacks, 48 lines Shared and 160 Exclusive");
+    fresh_lines(shared, 208, 2);
+    owned = shared[48:207];
+    shared = shared[0:47];
+    acquire(shared, 0);
+    acquire(owned, 1);
+    foreach (owned[i]) evicted[owned[i]] = device.cache[owned[i]].data;
+    device.answer_delay_min = 0;
+    device.answer_delay_max = 0;
+    host.wb_credit_delay_min = 2;
+    host.wb_credit_delay_max = 4;
+    host.ack_delay_min = 2;
+    host.ack_delay_max = 6;
+    turn_reset();
+    turn_check = 1;
+    received = host.wb_received;
+    taken = host.writebacks_taken;
+    dropped = host.writebacks_dropped;
+    seen = writeback_serial;
+    start = cycle;
+    last_note = cycle;
+    fork
+      // Home keeps about a dozen read hits waiting, up to four in a flit
+      while (running) begin
+        @(posedge core_clk);
+        while (forwards.num() + host.credited.size() < 12 && host.credited.size() < 4) begin
+          tag = forward(shared[next], OP_RDSHARED);
+          if (tag < 0) break;
+          next = (next + 1) % shared.size();
+        end
+      end
+
+      // The evictions start 200 cycles into the stream
+      begin
+        cycles(200);
+        foreach (owned[i]) begin
+          if (!device.evict_line(owned[i])) fail($sformatf("device could not evict line %h", owned[i]));
+        end
+        note("160 evictions presented back to back");
+      end
+
+      // Every fourth accepted writeback meets a RdOwn of its line in the next RX flit
+      while (running) begin
+        @(negedge core_clk);
+        while (seen < writeback_serial) begin
+          if (evicted.exists(writebacks[seen].line)) begin
+            accepted++;
+            if (accepted % 4 == 0) begin
+              tag = host.send_forward(writebacks[seen].line, OP_RDOWN, 1);
+              turn_drop_line[tag] = writebacks[seen].line;
+              raced[writebacks[seen].line] = 1;
+              raced_tags.push_back(tag);
+              accepted_ns[tag] = $realtime;
+            end
+          end
+          seen++;
+        end
+        if (cycle - last_note >= 500) begin
+          last_note = cycle;
+          note($sformatf("stream: %0d writebacks at home, %0d data responses, %0d drop-flagged, %0d headers, %s",
+                         host.wb_received - received, turn_responses, turn_drops, turn_headers,
+                         $sformatf("longest wait %0d cycles", turn_worst_wait)));
+        end
+        if (host.wb_received - received >= owned.size() && accepted >= owned.size()) running = 0;
+        if (cycle - start > 20000) fail("writeback stream never finished");
+      end
+    join
+    wait_forwards_done();
+    drain();
+    turn_check = 0;
+
+    foreach (raced_tags[i]) begin
+      if (host.capture_ns[raced_tags[i]] - accepted_ns[raced_tags[i]] > worst_rdown_ns)
+        worst_rdown_ns = host.capture_ns[raced_tags[i]] - accepted_ns[raced_tags[i]];
+    end
+    note($sformatf("%0d data responses, %0d writeback headers, %0d of them beside a waiting response", turn_responses,
+                   turn_headers, turn_contested));
+    note($sformatf("answer to TX pins at least %0d cycles, longest wait %0d cycles, %0d flits held by a %s",
+                   turn_fastest, turn_worst_wait, turn_gaps, "forward buffer write"));
+    note($sformatf("%0d drop-flagged responses, %0d during the stream, at most %0d cycles after %s %0d)",
+                   turn_drops, turn_drops_in_stream, turn_worst_drop, "their writeback (bound", DROP_BOUND));
+    note($sformatf("home took %0d writebacks into memory and dropped %0d stale ones", host.writebacks_taken - taken,
+                   host.writebacks_dropped - dropped));
+    note($sformatf("RdOwn captured at most %0.1f cycles after its writeback was accepted",
+                   worst_rdown_ns / period_ns));
+
+    // Every forward answered and no line lost
+    if (turn_drops != raced_tags.size())
+      fail($sformatf("%0d drop-flagged responses for %0d RdOwn forwards", turn_drops, raced_tags.size()));
+    if (turn_contested == 0 || turn_drops_in_stream == 0)
+      fail("no writeback header met a waiting data response, or no drop-flagged response left during the stream");
+    if (host.wb_received - received != owned.size())
+      fail($sformatf("%0d writebacks reached home, expected %0d", host.wb_received - received, owned.size()));
+    foreach (owned[i]) begin
+      if (raced.exists(owned[i])) begin
+        if (host.requester_copy[owned[i]] !== evicted[owned[i]])
+          fail($sformatf("requester of line %h holds other data than the device wrote back", owned[i]));
+        if (host.memory.exists(owned[i]))
+          fail($sformatf("home took the stale writeback of line %h after its drop-flagged response", owned[i]));
+      end else if (!host.memory.exists(owned[i]) || host.memory[owned[i]] !== evicted[owned[i]]) begin
+        fail($sformatf("home memory does not hold the line that the device wrote back (line %h)", owned[i]));
+      end
+    end
+    host.wb_credit_delay_max = 0;
+    host.ack_delay_min = 2;
+    host.ack_delay_max = 12;
+    note("every line of the stream reached home or its requester");
   endtask
 
   // Slowest snoop rate over bursts of invalidates to held lines
@@ -1893,6 +2198,7 @@ module hfg_tb;
     // taken the same entries again, then with them arriving during the tag sweep.
     note("evict every line, so that the flush after the reset holds only lines written back again");
     foreach (pool[i]) void'(device.evict_line(pool[i]));
+    void'(device.write_back_all_kept());
     drain();
     device.rewrite_unreported = 1;
     host.late_acks = 1;
@@ -1964,7 +2270,154 @@ module hfg_tb;
     device_activity(4, 3, 1);
     mix_running = 1;
     cycles(1500);
+    mix_running = 0;
+    drain();
+
+    // A core reset just after present RdOwn and Inv answers, and just after their data responses
+    given_up_round(0, OP_RDOWN);
+    given_up_round(1, OP_INV);
+    given_up_round(2, OP_RDOWN);
+    given_up_round(3, OP_INV);
+    given_up_round(4, OP_RDOWN);
     pass();
+  endtask
+
+  // The device gives up four modified lines in present answers and the core resets a cycle after the second
+  // answer transfers. Home re-issues the lost forwards in recovery with the flush held (mode 0), in recovery
+  // with the marker held (1), after the marker (2), or after the flush writebacks are acknowledged (3). In
+  // mode 4 the data responses leave TX before the reset, so the flush writes back stale copies.
+  task automatic given_up_round(int mode, logic [1:0] op);
+    logic [39:0] lines[$];
+    logic [39:0] line;
+    logic [511:0] value[logic [39:0]];
+    logic [511:0] memory_before[logic [39:0]];
+    int tags[$];
+    int answered;
+    int dropped;
+    int tag;
+    int reissued = 0;
+    int from_device = 0;
+    int from_tracker = 0;
+    int from_memory = 0;
+    int delivered = 0;
+    bit done;
+    longint start;
+    string title[5] = '{"re-issued in recovery with the flush held", "re-issued in recovery with the marker held",
+                        "re-issued after the flush marker", "re-issued after the flush writebacks are acknowledged",
+                        "data responses on TX before the reset"};
+
+    note($sformatf("%s answers given up before a core reset, %s", mode == 4 ? "RdOwn and Inv" : op_name(op),
+                   title[mode]));
+    fresh_lines(lines, 4, 2);
+    acquire(lines, 1);
+    foreach (lines[i]) begin
+      value[lines[i]] = random_data();
+      device.cache[lines[i]].data = value[lines[i]];
+    end
+    host.reissued_tags.delete();
+    device.answer_delay_min = 0;
+    device.answer_delay_max = 0;
+    device.answer_hold = 1;
+    foreach (lines[i]) tags.push_back(forward(lines[i], mode == 4 ? (i % 2 == 0 ? OP_RDOWN : OP_INV) : op));
+    start = cycle;
+    while (device.outstanding_snoops() < lines.size()) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) fail("forwards of the modified lines were not snooped");
+    end
+    device.answer_hold = 0;
+
+    // Reset a few cycles after the data responses, or about a cycle after the second answer transfers
+    if (mode == 4) begin
+      foreach (tags[i]) wait_answered(tags[i]);
+      cycles(random_range(3, 6));
+      #(period_ns * 0.3);
+    end else begin
+      do begin
+        @(negedge core_clk);
+        answered = 0;
+        foreach (tags[i]) if (forwards.exists(tags[i]) && forwards[tags[i]].device_answered) answered++;
+        if (cycle - start > 3000) fail("the device did not answer the snoops of the modified lines");
+      end while (answered < 2);
+      #(period_ns * 0.7);
+    end
+    foreach (lines[i]) memory_before[lines[i]] = host.home_memory(lines[i]);
+    device.wb_hold = mode == 0;
+    device.marker_hold = mode == 1;
+    host.reissue_hold = mode >= 2;
+    dropped = host.writebacks_dropped;
+    core_reset_now(16);
+
+    // Release the re-issue or the flush at the point that the mode names
+    start = cycle;
+    while (!hfg_ref_pkg::host_init_sent) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) fail("no host credit initialization after the core reset");
+    end
+    if (mode <= 1) begin
+      do begin
+        @(posedge core_clk);
+        done = host.reissue.size() == 0;
+        foreach (lines[i]) begin
+          if (host.reissued_tags.exists(lines[i]) && !host.outcomes.exists(host.reissued_tags[lines[i]])) done = 0;
+        end
+        if (!recovery) fail("recovery ended before the re-issued forwards were answered");
+        if (cycle - start > 4000) fail("re-issued forwards not answered in recovery");
+      end while (!done);
+      device.wb_hold = 0;
+      device.marker_hold = 0;
+    end else if (mode <= 3) begin
+      do begin
+        @(posedge core_clk);
+        done = !recovery;
+        if (mode == 3) foreach (lines[i]) if (writeback_outstanding(lines[i])) done = 0;
+        if (cycle - start > 4000) fail("flush not finished or not acknowledged");
+      end while (!done);
+      host.reissue_hold = 0;
+    end
+    finish_core_reset();
+    wait_forwards_done();
+    drain();
+
+    // Each requester gets the modified line, never memory's older copy
+    foreach (lines[i]) begin
+      line = lines[i];
+      if (host.reissued_tags.exists(line)) begin
+        reissued++;
+        tag = host.reissued_tags[line];
+        if (!host.outcomes.exists(tag)) begin
+          fail($sformatf("re-issued forward of line %h has no answer at home", line));
+        end else if (host.outcomes[tag].response) begin
+          if (host.outcomes[tag].data !== value[line])
+            fail($sformatf("re-issued forward of line %h returned other data than the device's modified line", line));
+          if (host.outcomes[tag].drop) from_tracker++;
+          else from_device++;
+        end else if (host.home_memory(line) === value[line]) begin
+          from_memory++;
+        end else if (host.home_memory(line) === memory_before[line]) begin
+          fail($sformatf("re-issued forward of line %h completed without data while home memory holds its %s", line,
+                         "older copy"));
+        end else begin
+          fail($sformatf("re-issued forward of line %h completed without data while home memory holds other data",
+                         line));
+        end
+      end else begin
+        // Home received the line before the reset and must drop the device's stale copy (H6)
+        delivered++;
+        if (host.requester_copy[line] !== value[line])
+          fail($sformatf("requester of line %h does not hold the device's modified line", line));
+        if (host.home_memory(line) !== memory_before[line])
+          fail($sformatf("home memory of line %h changed after its data response reached home (H6)", line));
+      end
+    end
+    note($sformatf("%0d re-issued: %0d answered from the device, %0d from the tracker, %0d from home memory; %s%0d",
+                   reissued, from_device, from_tracker, from_memory, "delivered before the reset: ", delivered));
+    note($sformatf("%0d stale writebacks dropped at home", host.writebacks_dropped - dropped));
+    if (mode == 4 ? delivered != lines.size() || host.writebacks_dropped - dropped < delivered : reissued < 2)
+      fail("the reset did not fall where the round needs it");
+    if (mode == 0 && from_device != reissued)
+      fail("a forward re-issued with the flush held was not answered by the device");
+    if (mode == 3 && from_memory != reissued)
+      fail("a forward re-issued after the acknowledgments did not read memory");
   endtask
 
   // core_rst_n while rx_fclk is stopped: no stale flit may be replayed

@@ -94,6 +94,9 @@ package hfg_tb_pkg;
 
   grant_request_t grant_requests[$];
 
+  // Grants on their way through the gateway, by device tag, until the device takes their report
+  grant_request_t grants_open[int];
+
   // Simulation state shared by every model
   real    period_ns = 0.941;
   longint cycle = 0;
