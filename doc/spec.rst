@@ -1243,14 +1243,17 @@ so 1% is 514 cells, or 28 clusters: 504 spares and 28 ties, 532 cells (1.0%), 63
 
 Placement. The clusters go where the logic is, so that the data flow of the floorplan sets them: a
 k-means over the placed cells after global placement (in bins of eight rows, weighted by their cells,
-seeded on a 4 x 7 grid over the core) gives 28 centres, and each centre moves onto the nearest placed cell
-that lies at least 5 um inside the core and clear of every macro by 5 um. Each cluster stands there as a block
+seeded on a 4 x 7 grid over the core) gives 28 centres. Because the k-means favours the dense middle, each
+centre is then pulled to the middle of its bins' spread along both diagonals, on a bin that lies at least
+5 um inside the core and clear of every macro by 5 um, in passes that keep the set with the shortest reach.
+Each centre then moves onto the nearest placed cell with that room. Each cluster stands there as a block
 of three rows, about 3 um wide, before detailed placement legalizes it. Most clusters thus fall in the west
 column (RX and TX lanes, CSR), in the middle band (lookup, race tracker) and in the east column (snoop and
 writeback ports), and none under the tag row or the buffers.
 
-Reach. Every placed functional cell lies within 55 um, Manhattan, of a spare flop; with 28 clusters over
-the core that is about the least the k-means gives, since the macros (28% of the core) hold no logic.
+Reach. Every placed functional cell lies within 55 um, Manhattan, of a spare flop. With 28 clusters over
+the core that is close to the least that anchors with room for a cluster allow, since the macros (28% of
+the core) hold no logic.
 By the platform's wire figures, 55 um of M4 is 1.1 kOhm and 10.4 fF, about 6 ps of wire delay by itself; a
 weak spare gate drives such a hop through the cluster's ``BUFx2``. The project check ``check-spares`` (in ``make checks``)
 holds the mix, the count, the reach, the tied inputs, the open outputs and that no spare is in a scan chain

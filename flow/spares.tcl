@@ -1,8 +1,8 @@
 # Spare cells for metal-only ECOs
 #
 # Each cluster holds the mix of flow/settings.tcl. The clusters go where the placed logic is: the
-# centres of a weighted k-means over the placed cells, each moved onto the nearest placed cell, so
-# that none lands on a macro or in a channel. Every input is tied low through the cluster's tie
+# centres of a weighted k-means over the placed cells, pulled toward the farthest cells, each moved
+# onto the nearest placed cell, so that none lands on a macro or in a channel. Every input is tied low through the cluster's tie
 # cell and every output is left open. The combinational spares are dont_touch; the flops are not,
 # since the tree builder stops on a dont_touch flop (their clock pins are tied, so no tree reaches
 # them). The detailed placement stage legalizes them with the rest.
@@ -124,6 +124,67 @@ proc has_room {x y} {
     }
     return 1
 }
+
+# Pull the centres toward the cells farthest from them, because the k-means weighs the dense middle
+# and left the top corner 65 um from a spare in run 44. Each pass puts every centre in the middle of
+# its bins' spread along both diagonals, where the Manhattan distance to the farthest bin is least,
+# and the passes keep the set of centres with the shortest reach.
+proc farthest {centres points} {
+    set worst 0.0
+    foreach point $points {
+        lassign $point x y
+        set worst [expr {max($worst, [lindex [nearest $centres $x $y] 1])}]
+    }
+    return $worst
+}
+# keep each pulled centre on a bin that has room for a cluster
+set room_bins {}
+foreach point $points {
+    lassign $point x y
+    if {[has_room $x $y]} {
+        lappend room_bins [list $x $y]
+    }
+}
+proc snap {x y} {
+    global room_bins
+    lindex $room_bins [lindex [nearest $room_bins $x $y] 0]
+}
+set centres [lmap centre $centres {snap {*}$centre}]
+set best_centres $centres
+set best_reach [farthest $centres $points]
+puts [format "spares: k-means reach over the bins %.1f um" [expr {$best_reach / double($dbu)}]]
+for {set pass 0} {$pass < 30} {incr pass} {
+    set spans [lrepeat $spare_clusters {Inf -Inf Inf -Inf}]
+    foreach point $points {
+        lassign $point x y
+        set index [lindex [nearest $centres $x $y] 0]
+        lassign [lindex $spans $index] sum_min sum_max difference_min difference_max
+        set sum [expr {$x + $y}]
+        set difference [expr {$x - $y}]
+        lset spans $index [list [expr {min($sum_min, $sum)}] [expr {max($sum_max, $sum)}] \
+            [expr {min($difference_min, $difference)}] [expr {max($difference_max, $difference)}]]
+    }
+    set next {}
+    foreach centre $centres span $spans {
+        lassign $span sum_min sum_max difference_min difference_max
+        if {$sum_min == Inf} {
+            lappend next $centre
+            continue
+        }
+        set sum [expr {($sum_min + $sum_max) / 2.0}]
+        set difference [expr {($difference_min + $difference_max) / 2.0}]
+        lappend next [snap [expr {($sum + $difference) / 2.0}] [expr {($sum - $difference) / 2.0}]]
+    }
+    set centres $next
+    set reach [farthest $centres $points]
+    if {$reach < $best_reach} {
+        set best_reach $reach
+        set best_centres $centres
+    }
+}
+set centres $best_centres
+puts [format "spares: reach over the bins %.1f um after the pull" [expr {$best_reach / double($dbu)}]]
+
 set anchors {}
 foreach centre $centres {
     lappend anchors [list Inf 0 0]
