@@ -1688,7 +1688,13 @@ written by someone other than the RTL's author. You choose a run with the plusar
        recovery with the device's flush held, in recovery with its marker held, after the marker, and after
        the flush writebacks are acknowledged, and each requester must get the modified line and never
        memory's older copy. In the fifth reset the data responses have left TX, and home must drop the
-       device's stale copies (rules D9 and H6)
+       device's stale copies (rules D9 and H6). Two more such resets re-issue the forwards after 64 snoops
+       of the new epoch have taken every in-flight entry with the flush held, and once the flush
+       writebacks wait at home, which must serve the requests from memory after acknowledging them (rule
+       H7, finding R43). Last, an upgrade granted after a present RdOwn answer of its Shared line, then a
+       core reset, after which home memory must hold the data written after the grant (finding R39), and a
+       snoop from before a core reset answered only after the device was granted its line again, after
+       which a RdOwn must return the device's new data (rule D11, finding R42)
    * - core_reset_stopped
      - ``core_rst_n`` with ``rx_fclk`` stopped, so that no stale flit may be replayed
    * - cfg_reset

@@ -49,6 +49,7 @@ module hfg_device
   typedef struct {
     logic [39:0]  line;
     logic [511:0] data;
+    int           generation;
   } kept_t;
 
   typedef struct {
@@ -82,13 +83,14 @@ module hfg_device
   bit          wb_hold = 0;
   bit          marker_hold = 0;
   bit          stale_hold = 0;
+  bit          stale_wait = 0;
   int          stale_release_after = 0;
   int          request_percent = 0;
   int          upgrade_percent = 0;
   int          evict_percent = 0;
   int          max_requests = 8;
   int          max_evictions = 6;
-  bit          rewrite_unreported = 0;
+  bit          rewrite_unreported = 1;
   logic [39:0] pool[$];
 
   // Device state
@@ -103,6 +105,7 @@ module hfg_device
   bit          answer_active = 0;
   int          next_request_tag = 0;
   bit          reset_done_seen = 0;
+  int          resets_done = 0;
   int          new_snoops = 0;
   int          stale_leads = 0;
   longint      snoops_received = 0;
@@ -162,7 +165,20 @@ module hfg_device
   endfunction
 
   function automatic void keep(logic [6:0] id, logic [39:0] line, logic [511:0] data);
-    kept[id] = '{line: line, data: data};
+    kept[id] = '{line: line, data: data, generation: resets_done};
+  endfunction
+
+  // Stop keeping a line that home has granted again
+  function automatic void release_kept(logic [39:0] line);
+    logic [6:0] ids[$];
+    foreach (kept[id]) if (kept[id].line == line) ids.push_back(id);
+    foreach (ids[i]) kept.delete(ids[i]);
+  endfunction
+
+  // The oldest writeback of the line that is still queued inside the device
+  function automatic int queued_writeback(logic [39:0] line);
+    foreach (evictions[i]) if (!evictions[i].marker && !evictions[i].presented && evictions[i].line == line) return i;
+    return -1;
   endfunction
 
   function automatic eviction_t kept_eviction(logic [6:0] id);
@@ -319,46 +335,24 @@ module hfg_device
     return requests.num() == 0 && evictions.size() == 0 && snoops.size() == 0 && !answer_active;
   endfunction
 
-  // A kept line answers like a writeback still queued inside the device (rule D2): present, and after
-  // RdOwn or Inv the queued copy is dropped and the line is kept again under the new snoop
-  function automatic bit answer_kept(int index);
-    logic [39:0] line = snoops[index].line;
-    bit giving_up = snoops[index].op != OP_RDSHARED;
-    logic [6:0] found;
-    int place = -1;
-    bit any = 0;
-    foreach (kept[id]) if (kept[id].line == line) begin
-      found = id;
-      any = 1;
-    end
-    foreach (evictions[i]) begin
-      if (place < 0 && evictions[i].kept && !evictions[i].presented && evictions[i].line == line) place = i;
-    end
-    if (!any && place < 0) return 0;
-    snoops[index].present = 1;
-    if (any) begin
-      snoops[index].data = kept[found].data;
-      if (giving_up) kept.delete(found);
-    end else begin
-      snoops[index].data = evictions[place].data;
-      if (giving_up) begin
-        evictions.delete(place);
-        hfg_ref_pkg::evicting.delete(line);
-      end
-    end
-    if (giving_up) keep(snoops[index].id, line, snoops[index].data);
-    return 1;
-  endfunction
-
-  // Answer as the device state stands when the snoop is taken
+  // Decide an answer when it is presented, so that it sees every report taken before it
   function automatic void resolve(int index);
     logic [39:0] line = snoops[index].line;
+    bit giving_up = snoops[index].op != OP_RDSHARED;
+    int place = queued_writeback(line);
     snoops[index].resolved = 1;
-    snoops[index].ready_cycle = cycle + longint'(random_range(answer_delay_min, answer_delay_max));
+
+    // An old-epoch snoop answered after the reset-done report leaves every line alone (rule D11)
+    if (snoops[index].stale && reset_done_seen) begin
+      snoops[index].present = 0;
+      snoops[index].data = random_data();
+      return;
+    end
+
     if (cache.exists(line)) begin
       snoops[index].present = 1;
       snoops[index].data = cache[line].data;
-      if (snoops[index].op == OP_RDSHARED) begin
+      if (!giving_up) begin
         cache[line].state = STATE_SHARED;
       end else begin
         cache.delete(line);
@@ -368,13 +362,36 @@ module hfg_device
         // Keep the data until the in-flight entry returns in a snoop of this epoch (rule D9)
         keep(snoops[index].id, line, snoops[index].data);
       end
-    end else if (answer_kept(index)) begin
-      note($sformatf("snoop %s of kept line %h answered with the kept copy", op_name(snoops[index].op), line));
+    end else if (place >= 0) begin
+      // A writeback not yet presented answers present, and RdOwn or Inv cancel it (rules D2 and D10)
+      snoops[index].present = 1;
+      snoops[index].data = evictions[place].data;
+      if (evictions[place].kept || evictions[place].rewrite)
+        note($sformatf("snoop %s of line %h answered from its flush writeback", op_name(snoops[index].op), line));
+      if (giving_up) begin
+        if (!evictions[place].rewrite && !evictions[place].kept) set_adjust(line, -1);
+        evictions.delete(place);
+        hfg_ref_pkg::evicting.delete(line);
+        keep(snoops[index].id, line, snoops[index].data);
+      end
     end else begin
+      // A kept line is no longer the device's, so it answers absent like any line it gave up
       snoops[index].present = 0;
       snoops[index].data = random_data();
       snoops[index].wait_writeback = is_evicting(line);
     end
+  endfunction
+
+  function automatic bit would_be_present(int index);
+    if (snoops[index].resolved) return snoops[index].present;
+    if (snoops[index].stale && reset_done_seen) return 0;
+    return cache.exists(snoops[index].line) || queued_writeback(snoops[index].line) >= 0;
+  endfunction
+
+  // An answer that must wait for its writeback's acceptance is skipped
+  function automatic bit decide(int index);
+    if (!snoops[index].resolved) resolve(index);
+    return !snoops[index].wait_writeback;
   endfunction
 
   function automatic void snoop_taken(logic [63:0] data);
@@ -393,13 +410,14 @@ module hfg_device
       fail($sformatf("snoop ID %02h issued again while its answer is on snprsp", entry.id));
     snoop_seen(entry.id, entry.op, entry.line);
 
-    // The gateway reuses an entry only after the last answer's data has left TX (rule G2)
-    if (kept.exists(entry.id)) kept.delete(entry.id);
+    // The gateway reuses an entry only after the last answer's data has left TX (rule G2), but a reset in
+    // between may have lost that data
+    if (kept.exists(entry.id) && kept[entry.id].generation == resets_done) kept.delete(entry.id);
     snoops_received++;
     new_snoops++;
     snpreq_times.push_back($realtime);
+    entry.ready_cycle = cycle + longint'(random_range(answer_delay_min, answer_delay_max));
     snoops.push_back(entry);
-    resolve(snoops.size() - 1);
   endfunction
 
   function automatic void answer_taken();
@@ -460,7 +478,7 @@ module hfg_device
     unreported.delete();
     unreported_serial.delete();
 
-    // Write back every kept line (rule D9)
+    // Write back every kept line (rule D9), which stays kept until this writeback is accepted
     foreach (kept[id]) begin
       evictions.push_back(kept_eviction(id));
       hfg_ref_pkg::evicting[kept[id].line] = 1;
@@ -484,6 +502,7 @@ module hfg_device
         if (data[27:0] != '0) fail($sformatf("reset done report %h has nonzero fields", data));
         cmp_reset_done();
         reset_done_seen = 1;
+        resets_done++;
         flush();
       end
       CMP_WB_DONE: begin
@@ -506,6 +525,9 @@ module hfg_device
         if (requests[tag].injected) fail($sformatf("grant to full set of line %h was installed", line));
         cache[line].state = data[11] ? STATE_EXCLUSIVE : STATE_SHARED;
         cache[line].data = random_data();
+
+        // A grant ends the keeping of the line's older copy (rule D9)
+        release_kept(line);
         requests.delete(tag);
         line_request.delete(line);
         grant_report_cycle = cycle;
@@ -554,19 +576,23 @@ module hfg_device
 
   function automatic int pick_answer();
     int choices[$];
+    int first;
     foreach (snoops[i]) begin
-      if (snoops[i].resolved && !snoops[i].wait_writeback && snoops[i].ready_cycle <= cycle) begin
-        if (snoops[i].stale) begin
-          if (!stale_hold || new_snoops >= stale_release_after || stale_leads == 0) return i;
-        end else if (snoops[i].bogus || !answer_hold || int'(snoops[i].id[5:0]) == answer_release) begin
-          choices.push_back(i);
-        end
+      if (snoops[i].wait_writeback || snoops[i].ready_cycle > cycle) continue;
+      if (snoops[i].stale) begin
+        if (!stale_wait && (!stale_hold || new_snoops >= stale_release_after || stale_leads == 0) && decide(i))
+          return i;
+      end else if (snoops[i].bogus || !answer_hold || int'(snoops[i].id[5:0]) == answer_release) begin
+        choices.push_back(i);
       end
     end
     if (choices.size() == 0) return -1;
-    if (absent_first) foreach (choices[i]) if (!snoops[choices[i]].present) return choices[i];
-    if (answer_in_order) return choices[0];
-    return choices[$urandom_range(choices.size() - 1, 0)];
+    if (absent_first) foreach (choices[i]) if (!would_be_present(choices[i]) && decide(choices[i])) return choices[i];
+    first = answer_in_order ? 0 : $urandom_range(choices.size() - 1, 0);
+    for (int i = 0; i < choices.size(); i++) begin
+      if (decide(choices[(first + i) % choices.size()])) return choices[(first + i) % choices.size()];
+    end
+    return -1;
   endfunction
 
   // Core reset: answers to earlier snoops go stale. Requests stay open, because home re-issues the grants
@@ -574,7 +600,6 @@ module hfg_device
   function automatic void core_reset();
     foreach (snoops[i]) begin
       snoops[i].stale = 1;
-      if (!snoops[i].resolved) resolve(i);
       snoops[i].wait_writeback = 0;
     end
     if (answer_active) answer.stale = 1;

@@ -57,6 +57,7 @@ module hfg_host
     logic [1:0]  op;
     logic [9:0]  tag;
     bit          exclusive;
+    longint      order;
   } reissue_t;
 
   typedef struct {
@@ -136,11 +137,13 @@ module hfg_host
   longint       granted_order[logic [39:0]];
   longint       sent_order = 0;
   bit           received[logic [39:0]];
+  longint       taken_order[logic [39:0]];
   logic [511:0] memory[logic [39:0]];
   logic [511:0] requester_copy[logic [39:0]];
   outcome_t     outcomes[int];
   bit           watched[int];
   int           writebacks_taken = 0;
+  int           served_from_memory = 0;
   int           writebacks_dropped = 0;
   longint      busy_flits = 0;
   logic [3:0][63:0] rx_data;
@@ -235,13 +238,28 @@ module hfg_host
     plain.push_back(entry);
   endfunction
 
+  function automatic bit forward_on_way(logic [39:0] line);
+    return queued_lines.exists(line) || line_forward_count(line) != 0;
+  endfunction
+
+  // A forward of the line is queued, on its way or waiting to be re-issued
+  function automatic bit forward_open(logic [39:0] line);
+    if (forward_on_way(line)) return 1;
+    foreach (reissue[i]) if (reissue[i].action == ACT_FORWARD && reissue[i].line == line) return 1;
+    return 0;
+  endfunction
+
+  // Grant no line while a forward of it is open (rule H5)
   function automatic void take_grant_requests();
     grant_request_t request;
-    while (grant_requests.size() != 0) begin
-      request = grant_requests.pop_front();
+    for (int i = 0; i < grant_requests.size(); i++) begin
+      request = grant_requests[i];
+      if (forward_open(request.line)) continue;
       if (writeback_outstanding(request.line))
         fail($sformatf("testbench would grant line %h before its writeback was acknowledged", request.line));
       send_grant(request.tag, request.exclusive, request.line);
+      grant_requests.delete(i);
+      i--;
     end
   endfunction
 
@@ -280,6 +298,7 @@ module hfg_host
       memory[line] = data;
       device_lines.delete(line);
       received[line] = 1;
+      taken_order[line] = sent_order++;
       writebacks_taken++;
     end else if (received.exists(line)) begin
       writebacks_dropped++;
@@ -310,7 +329,9 @@ module hfg_host
     open_forwards.delete(int'(tag));
   endfunction
 
-  // Send what a core reset lost once the credit initializations are exchanged, each line under rule H5
+  // Send what a core reset lost once the credit initializations are exchanged, each line under rule H5.
+  // A writeback of the line that reached home first is acknowledged before the forward goes out, and when
+  // home took its data the request is served from memory instead (rule H7).
   function automatic void take_reissued();
     int tag;
     logic [39:0] line;
@@ -318,13 +339,19 @@ module hfg_host
     for (int i = 0; i < reissue.size(); i++) begin
       line = reissue[i].line;
       if (earlier.exists(line)) continue;
-      if (reissue[i].action == ACT_GRANT ? writeback_outstanding(line) :
-          (ack_lines.exists(line) || queued_lines.exists(line) || line_forward_count(line) != 0)) begin
+      if (reissue[i].action == ACT_GRANT ? writeback_outstanding(line) || forward_on_way(line) :
+          (ack_lines.exists(line) || forward_on_way(line))) begin
         earlier[line] = 1;
         continue;
       end
       if (reissue[i].action == ACT_GRANT) begin
         send_grant(reissue[i].tag, reissue[i].exclusive, line);
+      end else if (taken_order.exists(line) && taken_order[line] > reissue[i].order) begin
+        tag = alloc_tag();
+        reissued_tags[line] = tag;
+        requester_copy[line] = home_memory(line);
+        outcomes[tag] = '{response: 0, drop: 0, data: requester_copy[line]};
+        served_from_memory++;
       end else begin
         tag = send_forward(line, reissue[i].op);
         reissued_tags[line] = tag;
@@ -338,8 +365,8 @@ module hfg_host
   endfunction
 
   function automatic void reissue_push(int action, logic [39:0] line, logic [1:0] op, logic [9:0] tag,
-                                       bit exclusive);
-    reissue.push_back('{action: action, line: line, op: op, tag: tag, exclusive: exclusive});
+                                       bit exclusive, longint order);
+    reissue.push_back('{action: action, line: line, op: op, tag: tag, exclusive: exclusive, order: order});
     if (!reissue_lines.exists(line)) reissue_lines[line] = 0;
     reissue_lines[line]++;
   endfunction
@@ -623,20 +650,24 @@ module hfg_host
 
     // Home re-issues every grant and forward that the gateway lost, and keeps those it had not sent
     foreach (grants_open[tag]) begin
-      reissue_push(ACT_GRANT, grants_open[tag].line, 2'b00, grants_open[tag].tag, grants_open[tag].exclusive);
+      reissue_push(ACT_GRANT, grants_open[tag].line, 2'b00, grants_open[tag].tag, grants_open[tag].exclusive,
+                   sent_order);
       grants_lost++;
     end
     grants_open.delete();
+    // Every forward not seen completed is lost, and counts as completed for rules H1 and H5 (rule H7)
     foreach (open_forwards[tag]) begin
-      reissue_push(ACT_FORWARD, open_forwards[tag].line, open_forwards[tag].op, 10'(tag), 0);
+      reissue_push(ACT_FORWARD, open_forwards[tag].line, open_forwards[tag].op, 10'(tag), 0,
+                   open_forwards[tag].order);
       forwards_lost++;
     end
     open_forwards.delete();
     foreach (credited[i]) begin
       data = credited[i].message.data;
-      if (credited[i].action == ACT_GRANT) reissue_push(ACT_GRANT, data[39:0], 2'b00, data[57:48], data[61]);
+      if (credited[i].action == ACT_GRANT)
+        reissue_push(ACT_GRANT, data[39:0], 2'b00, data[57:48], data[61], sent_order);
       else if (credited[i].action == ACT_FORWARD)
-        reissue_push(ACT_FORWARD, data[39:0], data[63:62], data[61:52], 0);
+        reissue_push(ACT_FORWARD, data[39:0], data[63:62], data[61:52], 0, sent_order);
     end
     if (reissue.size() != 0)
       note($sformatf("home re-issues %0d forwards and %0d grants lost at the gateway, %0d messages still queued",
@@ -658,6 +689,7 @@ module hfg_host
       end
     end
 
+    // Drop the writebacks not yet acknowledged, which the device sends again (rules H7 and D8)
     credited.delete();
     plain.delete();
     acks.delete();

@@ -724,6 +724,7 @@ module hfg_tb;
     device.quiet = 1;
     device.answer_hold = 0;
     device.stale_hold = 0;
+    device.stale_wait = 0;
     device.snpreq_stall = 0;
     device.cmp_stall = 0;
     host.acks_enabled = 1;
@@ -2200,7 +2201,6 @@ module hfg_tb;
     foreach (pool[i]) void'(device.evict_line(pool[i]));
     void'(device.write_back_all_kept());
     drain();
-    device.rewrite_unreported = 1;
     host.late_acks = 1;
     for (int round = 0; round < 2; round++) begin
       note(round == 0 ? "acknowledgments from before a core reset arrive after their lines took the same entries"
@@ -2264,7 +2264,6 @@ module hfg_tb;
       drain();
     end
     host.late_acks = 0;
-    device.rewrite_unreported = 0;
     acquire(pool, 1);
 
     device_activity(4, 3, 1);
@@ -2279,13 +2278,19 @@ module hfg_tb;
     given_up_round(2, OP_RDOWN);
     given_up_round(3, OP_INV);
     given_up_round(4, OP_RDOWN);
+    given_up_round(5, OP_RDOWN);
+    given_up_round(6, OP_INV);
+    granted_kept_round();
+    stale_after_done_round();
     pass();
   endtask
 
   // The device gives up four modified lines in present answers and the core resets a cycle after the second
   // answer transfers. Home re-issues the lost forwards in recovery with the flush held (mode 0), in recovery
   // with the marker held (1), after the marker (2), or after the flush writebacks are acknowledged (3). In
-  // mode 4 the data responses leave TX before the reset, so the flush writes back stale copies.
+  // mode 4 the data responses leave TX before the reset, so the flush writes back stale copies. In mode 5
+  // snoops of the new epoch take every in-flight entry while the flush is held, and in mode 6 the flush
+  // writebacks reach home before the re-issue, which must wait for their acknowledgments.
   task automatic given_up_round(int mode, logic [1:0] op);
     logic [39:0] lines[$];
     logic [39:0] line;
@@ -2302,9 +2307,12 @@ module hfg_tb;
     int delivered = 0;
     bit done;
     longint start;
-    string title[5] = '{"re-issued in recovery with the flush held", "re-issued in recovery with the marker held",
+    int served;
+    string title[7] = '{"re-issued in recovery with the flush held", "re-issued in recovery with the marker held",
                         "re-issued after the flush marker", "re-issued after the flush writebacks are acknowledged",
-                        "data responses on TX before the reset"};
+                        "data responses on TX before the reset",
+                        "re-issued after every in-flight entry was taken again with the flush held",
+                        "re-issued once the flush writebacks reach home"};
 
     note($sformatf("%s answers given up before a core reset, %s", mode == 4 ? "RdOwn and Inv" : op_name(op),
                    title[mode]));
@@ -2341,10 +2349,12 @@ module hfg_tb;
       #(period_ns * 0.7);
     end
     foreach (lines[i]) memory_before[lines[i]] = host.home_memory(lines[i]);
-    device.wb_hold = mode == 0;
+    device.wb_hold = mode == 0 || mode == 5;
     device.marker_hold = mode == 1;
     host.reissue_hold = mode >= 2;
+    host.acks_enabled = mode != 6;
     dropped = host.writebacks_dropped;
+    served = host.served_from_memory;
     core_reset_now(16);
 
     // Release the re-issue or the flush at the point that the mode names
@@ -2373,6 +2383,29 @@ module hfg_tb;
         if (cycle - start > 4000) fail("flush not finished or not acknowledged");
       end while (!done);
       host.reissue_hold = 0;
+    end else if (mode == 5) begin
+      take_every_entry();
+      host.reissue_hold = 0;
+      do begin
+        @(posedge core_clk);
+        done = host.reissue.size() == 0;
+        foreach (lines[i]) begin
+          if (host.reissued_tags.exists(lines[i]) && !host.outcomes.exists(host.reissued_tags[lines[i]])) done = 0;
+        end
+        if (cycle - start > 8000) fail("re-issued forwards not answered with the flush held");
+      end while (!done);
+      device.wb_hold = 0;
+    end else if (mode == 6) begin
+      // Let the re-issue go once every flush writeback waits at home for its acknowledgment
+      do begin
+        @(posedge core_clk);
+        done = 1;
+        foreach (lines[i]) if (!host.ack_lines.exists(lines[i])) done = 0;
+        if (cycle - start > 4000) fail("flush writebacks never reached home");
+      end while (!done);
+      host.reissue_hold = 0;
+      cycles(40);
+      host.acks_enabled = 1;
     end
     finish_core_reset();
     wait_forwards_done();
@@ -2391,13 +2424,13 @@ module hfg_tb;
             fail($sformatf("re-issued forward of line %h returned other data than the device's modified line", line));
           if (host.outcomes[tag].drop) from_tracker++;
           else from_device++;
-        end else if (host.home_memory(line) === value[line]) begin
+        end else if (host.outcomes[tag].data === value[line]) begin
           from_memory++;
-        end else if (host.home_memory(line) === memory_before[line]) begin
-          fail($sformatf("re-issued forward of line %h completed without data while home memory holds its %s", line,
+        end else if (host.outcomes[tag].data === memory_before[line]) begin
+          fail($sformatf("re-issued forward of line %h completed without data while home memory held its %s", line,
                          "older copy"));
         end else begin
-          fail($sformatf("re-issued forward of line %h completed without data while home memory holds other data",
+          fail($sformatf("re-issued forward of line %h completed without data while home memory held other data",
                          line));
         end
       end else begin
@@ -2416,8 +2449,112 @@ module hfg_tb;
       fail("the reset did not fall where the round needs it");
     if (mode == 0 && from_device != reissued)
       fail("a forward re-issued with the flush held was not answered by the device");
-    if (mode == 3 && from_memory != reissued)
-      fail("a forward re-issued after the acknowledgments did not read memory");
+    if ((mode == 3 || mode == 6) && (from_memory != reissued || host.served_from_memory - served != reissued))
+      fail("home did not serve from memory a request whose line the flush writeback made home's");
+    if (mode == 5 && from_device != reissued)
+      fail("a forward re-issued after the in-flight entries were taken again was not answered by the device");
+  endtask
+
+  // Hold the answers of snoops to lines that the device never had until all in-flight entries are taken
+  task automatic take_every_entry();
+    int tags[$];
+    int tag;
+    int first = device.new_snoops;
+    longint start = cycle;
+    device.answer_hold = 1;
+    while (tags.size() < IFT_ENTRIES) begin
+      tag = forward(miss_line(), OP_RDSHARED);
+      if (tag >= 0) tags.push_back(tag);
+    end
+    while (device.new_snoops - first < IFT_ENTRIES) begin
+      @(posedge core_clk);
+      if (cycle - start > 4000) fail("the in-flight entries did not all fill");
+    end
+    note($sformatf("%0d snoops of the new epoch hold every in-flight entry", IFT_ENTRIES));
+    device.answer_hold = 0;
+    foreach (tags[i]) wait_answered(tags[i]);
+  endtask
+
+  // The device answers a RdOwn of a Shared line present while its upgrade of that line is on its way. Home
+  // grants the upgrade once the forward has completed, and the device writes the line before a core reset.
+  // Its flush must carry the new data only, never the copy kept from the answer (finding R39).
+  task automatic granted_kept_round();
+    logic [39:0] lines[$];
+    logic [511:0] value[logic [39:0]];
+    int tags[$];
+    longint start = cycle;
+    note("upgrades granted after present RdOwn answers of their lines, then a core reset");
+    fresh_lines(lines, 2, 2);
+    acquire(lines, 0);
+    device.answer_hold = 1;
+    foreach (lines[i]) tags.push_back(forward(lines[i], OP_RDOWN));
+    while (device.outstanding_snoops() < lines.size()) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) fail("forwards of the Shared lines were not snooped");
+    end
+    foreach (lines[i]) if (!device.upgrade(lines[i])) fail($sformatf("device could not upgrade line %h", lines[i]));
+    device.answer_hold = 0;
+    foreach (tags[i]) wait_answered(tags[i]);
+    acquire(lines, 1);
+
+    // Write new data into the granted lines, then reset
+    foreach (lines[i]) begin
+      value[lines[i]] = random_data();
+      device.cache[lines[i]].data = value[lines[i]];
+    end
+    core_reset_now(16);
+    finish_core_reset();
+    drain();
+    foreach (lines[i]) begin
+      if (host.home_memory(lines[i]) !== value[lines[i]])
+        fail($sformatf("home memory of line %h holds an older copy than the device's last data after the flush",
+                       lines[i]));
+    end
+    note("home memory holds the data written after each grant");
+  endtask
+
+  // A snoop from before a core reset stays unanswered until the device has been granted its line again and
+  // written it. The answer must change nothing (rule D11), so a later RdOwn gets the new data (finding R42).
+  task automatic stale_after_done_round();
+    logic [39:0] lines[$];
+    logic [39:0] line;
+    logic [511:0] value;
+    int tag;
+    longint start = cycle;
+    note("a snoop from before a core reset answered after the device was granted its line again");
+    fresh_lines(lines, 1, 2);
+    line = lines[0];
+    acquire(lines, 1);
+    device.answer_hold = 1;
+    tag = forward(line, OP_RDOWN);
+    while (device.outstanding_snoops() < 1) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) fail("forward of the line was not snooped");
+    end
+    device.stale_wait = 1;
+    core_reset_now(16);
+    device.answer_hold = 0;
+    finish_core_reset();
+    wait_forwards_done();
+
+    // Take the line again and write it while the old snoop waits
+    acquire(lines, 1);
+    value = random_data();
+    device.cache[line].data = value;
+    device.stale_wait = 0;
+    start = cycle;
+    while (device.outstanding_snoops() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) fail("the snoop from before the reset was never answered");
+    end
+    tag = forward(line, OP_RDOWN);
+    if (tag < 0) fail($sformatf("line %h not free for a forward", line));
+    wait_answered(tag);
+    if (host.requester_copy[line] !== value)
+      fail($sformatf("RdOwn of line %h after the old snoop's answer returned an older copy than the device's data",
+                     line));
+    drain();
+    note("the old snoop's answer left the line with the device");
   endtask
 
   // core_rst_n while rx_fclk is stopped: no stale flit may be replayed
