@@ -355,15 +355,15 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - high
      - D9 ends the keeping at a grant-installed report of the line (home grants no line while a forward of it is
        open, H5) and when a writeback of the kept data is accepted, after which D8 covers it.
-     - core_reset; model ``messages``
-     - open
+     - core_reset (a grant of a kept line, then a core reset; fails with tests/cases/device_keeps_after_grant.patch)
+     - closed: release run 46
    * - R40
      - With a one-bit epoch, a snoop after a second core reset carries the epoch of the answer again and would
        release a kept line whose data response the first reset lost.
      - high
      - D9 releases a kept line only by a snoop with no reset-done report between the answer and that snoop.
-     - model ``messages``
-     - open
+     - core_reset (every in-flight entry reused in the new epoch while the flush waits; fails with tests/cases/device_releases_across_reset.patch)
+     - closed: release run 46
    * - R41
      - After a reset-done report, a forward re-issued for a kept line before its flush writeback is presented is
        snooped in recovery and answered absent, because the device's copy is invalid. It completes without data,
@@ -371,15 +371,15 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - high
      - D10: from the reset-done report until its writeback is presented, a line that D8 or D9 writes back counts
        as a writeback queued inside the device (D2) and is answered present with the kept data.
-     - core_reset; model ``messages``
-     - open
+     - core_reset (re-issues in recovery with the flush held; fails with tests/cases/device_drops_given_up_line.patch)
+     - closed: release run 46
    * - R42
      - An answer given after a reset to a snoop of the previous epoch is discarded by the gateway. A device that
        answers it present gives up a line that it has since been granted again, and the data is lost.
      - high
      - D11: the device answers such snoops absent and changes no line for them.
-     - core_reset; model ``messages``
-     - open
+     - core_reset (an old-epoch snoop answered after the reset-done report; fails with tests/cases/device_answers_old_snoop.patch)
+     - closed: release run 46
    * - R43
      - A forward lost in a core reset never completes, so H1 holds the acknowledgment of the line's flush
        writeback, and H5 holds the re-issue of the forward until that acknowledgment: home deadlocks.
@@ -388,16 +388,16 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
        not acknowledged at the reset (D8 sends them again), and re-issues a lost forward only after
        acknowledging a writeback of its line that reached it first, serving the request from memory when that
        writeback made the line home's.
-     - model ``messages``
-     - open
+     - core_reset (flush writebacks reach home before the re-issue; fails with tests/cases/home_serves_before_ack.patch)
+     - closed: release run 46
    * - R44
      - Rule 6 does not say when a drop-flagged response is ready. Picked before its own writeback has left, it
        could never be sent, and the writeback could never leave under the turn rule.
      - high
      - The specification states that a drop-flagged response becomes ready only in the cycle after the last flit
        of its writeback, as ordering rule 4 already requires.
-     - races
-     - open
+     - stalls (each drop-flagged response starts within its bound while writebacks stream)
+     - closed: release run 46
    * - R45
      - H6 does not define "the device's". Read as Exclusive only, it would drop the writeback that D2 keeps
        after a RdShared answer.

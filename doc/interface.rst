@@ -297,7 +297,8 @@ keep these rules. The testbench's device and host models keep the device and hom
        writes back again every line whose writeback was accepted before ``core_rst_n`` rose and whose
        writeback-done report had not arrived, as part of the flush of D5 and before the marker.
    * - D9
-     - keeps the data of each line that it gives up in a present answer to a RdOwn or Inv, without using it.
+     - keeps the data of each line that it gives up from Exclusive in a present answer to a RdOwn or Inv,
+       without using it. A Shared line needs no keeping, because home's memory holds its data.
        The line stays kept until a later snoop of the same epoch arrives with the same in-flight entry and no
        reset-done report came between (G2), until a grant-installed report of the line arrives, or until a
        writeback of the kept data is accepted, after which D8 covers it. After a reset-done report it writes
@@ -309,8 +310,8 @@ keep these rules. The testbench's device and host models keep the device and hom
        it under D2, until that writeback is presented. A snoop of such a line is answered present with the
        kept data, and after a RdOwn or Inv the writeback is cancelled and the line is kept again under D9.
    * - D11
-     - answers absent every snoop that it received before a reset-done report and answers after it, and
-       changes no line for such a snoop. The gateway discards these answers by their epoch.
+     - answers absent every snoop that it received before a reset-done report and whose answer it presents
+       on ``snprsp_*`` after that report, and changes no line for such a snoop. The gateway discards these answers by their epoch.
 
 .. list-table::
    :header-rows: 1
@@ -356,10 +357,11 @@ keep these rules. The testbench's device and host models keep the device and hom
        a copy kept under D9 after home already received the line.
    * - H7
      - counts every forward that it sent before the gateway's credit initialization and has not seen
-       completed as lost, and as completed for H1 and H5. It drops the writebacks that it has received and
-       not acknowledged, which the device writes back again by D8. It re-issues a lost forward only after
-       acknowledging any writeback of the line that reaches it first, and serves the request from its own
-       copy when that writeback has made the line home's.
+       completed as lost, and as completed for H1 and H5. It retires the writebacks that it has received and
+       not acknowledged without an acknowledgment, either dropping them or taking their data under H6,
+       because the device writes them back again by D8. It re-issues a lost grant before any lost forward of
+       the same line, and a lost forward only after acknowledging any writeback of the line that reaches it
+       first, and serves the request from its own copy when that writeback has made the line home's.
 
 A core reset loses every transaction in flight at the gateway: forwards, grants, snoop answers and
 writebacks that home has not acknowledged. Home re-issues the forwards and grants that it lost as part of

@@ -9,7 +9,7 @@ const
   GRANT_SLOTS: 1;
   WB_CREDITS: 1;
   TX_DEPTH: 2;
-  MAX_VERSION: 2;
+  MAX_VERSION: 1;
   RESET_LIMIT: 1;
 
   RX_DEPTH: QUEUE_CREDITS + TRACKER_COUNT;
@@ -24,6 +24,7 @@ const
   KEEP_D5: 1;
   KEEP_H1: 1;
   KEEP_H2: 1;
+  KEEP_D7: 1;
   KEEP_HOME_FILL_RULE: 1;
   KEEP_ACKED_NO_MATCH: 1;
   KEEP_ENTRY_AT_ACCEPT: 1;
@@ -31,9 +32,14 @@ const
   KEEP_DROP_AFTER_WB: 1;
   KEEP_WB_FIRST: 1;
   KEEP_RECOVERY: 1;
+  KEEP_D9: 1;
+  KEEP_D9_EXCLUSIVE: 1;
+  KEEP_OLD_EPOCH_IDLE: 1;
+  KEEP_KEPT_PRESENT: 1;
+  KEEP_H6: 1;
+  KEEP_G2: 1;
 
-  -- Device variants (0 in the normal check)
-  DEVICE_REFILL_AFTER_DONE: 0;
+  -- Device variant (0 in the normal check)
   DEVICE_WAITS_ON_REQUEST: 0;
 
   -- Snoop hold of G1 (0 behind reports of its own line, 1 behind every earlier report of its set)
@@ -66,6 +72,7 @@ type
     version: Version;
     drop: boolean;
     entry: TrackerId;
+    copy: boolean;
   end;
   TxIndex: 0..TX_DEPTH - 1;
 
@@ -94,6 +101,7 @@ type
     before_l0: boolean;
     readers: 0..IFT_COUNT;
     reporting: boolean;
+    copy: boolean;
   end;
 
   IftState: enum { IftFree, IftSnoop, IftParked, IftData, IftCompletion };
@@ -113,13 +121,34 @@ type
     version: Version;
     before_reset: boolean;
     writeback_open: boolean;
+    written: Version;
+    written_copy: boolean;
+    rewrite: boolean;
+    kept: boolean;
+    kept_version: Version;
+    kept_entry: IftId;
+    kept_old: boolean;
   end;
 
+  -- A copy is a writeback that D8 sends again or that carries a line kept under D9
   Writeback: record
     valid: boolean;
     marker: boolean;
     line: Line;
     version: Version;
+    copy: boolean;
+  end;
+
+  -- Data response whose in-flight entry was freed at the answer (only without G2)
+  EarlyResponse: record
+    valid: boolean;
+    version: Version;
+  end;
+
+  OldSnoop: record
+    valid: boolean;
+    line: Line;
+    op: Op;
   end;
 
   Directory: enum { HomeOwned, DeviceShared, DeviceExclusive };
@@ -134,9 +163,13 @@ type
     wb_entry: TrackerId;
     wb_waits: boolean;
     wb_drop: boolean;
+    wb_take: boolean;
     request: boolean;
     want: Grant;
     upgrade: boolean;
+    grant_lost: boolean;
+    lost_grant: Grant;
+    resend: boolean;
   end;
 
 var
@@ -149,8 +182,10 @@ var
   ift: array[IftId] of IftEntry;
   snoop_order: array[0..IFT_COUNT - 1] of IftId;
   snoop_count: 0..IFT_COUNT;
+  old_snoops: array[IftId] of OldSnoop;
   skid: Writeback;
   recovery: boolean;
+  credit_wait: boolean;
   resets: 0..RESET_LIMIT;
   tx: array[TxIndex] of TxMessage;
   tx_count: 0..TX_DEPTH;
@@ -159,6 +194,7 @@ var
   device: array[Line] of DeviceLine;
   wb: Writeback;
   marker_owed: boolean;
+  early_responses: array[Line] of EarlyResponse;
 
 -- Queue helpers
 
@@ -393,32 +429,37 @@ begin
       n := n + 1;
     end;
   end;
-  if KEEP_D3 = 1 & wb.valid & !wb.marker then
+  if KEEP_D3 = 1 & wb.valid & !wb.marker & !wb.copy then
     n := n + 1;
   end;
   return n;
 end;
 
-function device_may_answer(i: IftId): boolean;
-var l: Line;
+-- The gateway holds a snoop until the grant reports that it waits for have left on cmp_*
+function snoop_presented(i: IftId): boolean;
 begin
-  l := ift[i].line;
-
-  -- The gateway holds a snoop until the grant reports that it waits for have left on cmp_*
   if KEEP_SNOOP_AFTER_REPORT = 1 then
     if HOLD_PER_SET = 1 then
-      if ift[i].reports_ahead > 0 then
-        return false;
-      end;
-    elsif report_pending(l) then
-      return false;
+      return ift[i].reports_ahead = 0;
+    else
+      return !report_pending(ift[i].line);
     end;
   end;
+  return true;
+end;
+
+function device_has_data(l: Line): boolean;
+begin
+  return device_holds(l) | device[l].rewrite | (device[l].kept & KEEP_KEPT_PRESENT = 1);
+end;
+
+function device_may_answer_line(l: Line): boolean;
+begin
   if DEVICE_WAITS_ON_REQUEST = 1
      & (device[l].state = DevFill | device[l].state = DevUpgrade) then
     return false;
   end;
-  if KEEP_D2 = 1 & !device_holds(l) & wb.valid & !wb.marker then
+  if KEEP_D2 = 1 & !device_has_data(l) & wb.valid & !wb.marker then
     if wb.line = l then
       return false;
     end;
@@ -426,11 +467,99 @@ begin
   return true;
 end;
 
+function device_may_answer(i: IftId): boolean;
+begin
+  return snoop_presented(i) & device_may_answer_line(ift[i].line);
+end;
+
 procedure device_drop(l: Line; next: DeviceState);
 begin
   device[l].state := next;
   undefine device[l].version;
   device[l].before_reset := false;
+end;
+
+procedure end_keep(l: Line);
+begin
+  device[l].kept := false;
+  undefine device[l].kept_version;
+  undefine device[l].kept_entry;
+  undefine device[l].kept_old;
+end;
+
+-- Keep nothing for a snoop of the last epoch, which no later reset can follow
+procedure keep_line(l: Line; v: Version; i: IftId; old: boolean);
+begin
+  if KEEP_D9 = 1 & (old | resets < RESET_LIMIT) then
+    device[l].kept := true;
+    device[l].kept_version := v;
+    device[l].kept_entry := i;
+    device[l].kept_old := old;
+  end;
+end;
+
+procedure end_writeback(l: Line);
+begin
+  device[l].writeback_open := false;
+  device[l].rewrite := false;
+  undefine device[l].written;
+  undefine device[l].written_copy;
+end;
+
+-- Release the line kept for the earlier snoop of this entry and epoch
+procedure release_kept(i: IftId; old: boolean);
+begin
+  for k: Line do
+    if device[k].kept then
+      if device[k].kept_entry = i & device[k].kept_old = old then
+        end_keep(k);
+      end;
+    end;
+  end;
+end;
+
+-- Answer a snoop of entry i (old is its epoch) and return the data of a present answer
+procedure device_answer(i: IftId; l: Line; op: Op; old: boolean;
+                        var present: boolean; var version: Version);
+begin
+  release_kept(i, old);
+  present := true;
+  if device_holds(l) then
+    version := device[l].version;
+    if op = RdOwn then
+
+      -- Keep only a line given up from Exclusive, because home's memory holds a Shared copy and
+      -- a kept copy of a line under upgrade would be written back across its own grant.
+      if device[l].state = DevExclusive | KEEP_D9_EXCLUSIVE = 0 then
+        keep_line(l, version, i, old);
+      end;
+      if device[l].state = DevUpgrade then
+        device_drop(l, DevFill);
+      else
+        device_drop(l, DevInvalid);
+      end;
+    elsif device[l].state = DevExclusive then
+      device[l].state := DevShared;
+    end;
+
+  -- A writeback that D8 still owes is queued inside the device (D2)
+  elsif device[l].rewrite then
+    version := device[l].written;
+    if op = RdOwn then
+      end_writeback(l);
+      keep_line(l, version, i, old);
+    end;
+
+  -- Answer a kept line from its kept data, as D2 answers a queued writeback
+  elsif device[l].kept & KEEP_KEPT_PRESENT = 1 then
+    version := device[l].kept_version;
+    if op = RdOwn then
+      keep_line(l, version, i, old);
+    end;
+
+  else
+    present := false;
+  end;
 end;
 
 startstate
@@ -443,10 +572,14 @@ begin
     home[l].forward := false;
     home[l].writeback := false;
     home[l].request := false;
+    home[l].grant_lost := false;
+    home[l].resend := false;
     undefine device[l];
     device[l].state := DevInvalid;
     device[l].before_reset := false;
     device[l].writeback_open := false;
+    device[l].rewrite := false;
+    device[l].kept := false;
   end;
   wb_credits := WB_CREDITS;
   undefine rx;
@@ -465,9 +598,14 @@ begin
   end;
   undefine snoop_order;
   snoop_count := 0;
+  undefine old_snoops;
+  for i: IftId do
+    old_snoops[i].valid := false;
+  end;
   undefine skid;
   skid.valid := false;
   recovery := false;
+  credit_wait := false;
   resets := 0;
   undefine tx;
   tx_count := 0;
@@ -476,13 +614,48 @@ begin
   undefine wb;
   wb.valid := false;
   marker_owed := false;
+  undefine early_responses;
+  for l: Line do
+    early_responses[l].valid := false;
+  end;
+end;
+
+procedure present_writeback(l: Line; v: Version; copy: boolean);
+begin
+  wb.valid := true;
+  wb.marker := false;
+  wb.line := l;
+  wb.version := v;
+  wb.copy := copy;
+  device[l].writeback_open := true;
+
+  -- Record the data for D8 only while a reset can still follow, and the kind only for D7
+  if resets < RESET_LIMIT then
+    device[l].written := v;
+  end;
+  if KEEP_D7 = 0 then
+    device[l].written_copy := copy;
+  end;
 end;
 
 -- Home
 
+procedure close_writeback(l: Line);
+begin
+  if !home[l].wb_drop & (KEEP_H6 = 0 | home[l].wb_take) then
+    assert home[l].wb_version = home[l].latest "stale writeback applied over newer data";
+    home[l].memory := home[l].wb_version;
+  end;
+  home[l].writeback := false;
+  undefine home[l].wb_version;
+  undefine home[l].wb_waits;
+  undefine home[l].wb_drop;
+  undefine home[l].wb_take;
+end;
+
 ruleset l: Line; op: Op do
   rule "home sends forward"
-    !home[l].forward & !home[l].writeback
+    !home[l].forward & !home[l].writeback & !credit_wait & !home[l].grant_lost
     & forward_credits_used() < QUEUE_CREDITS
     & (home[l].directory = DeviceExclusive
        | (home[l].directory = DeviceShared & op = RdOwn))
@@ -501,7 +674,7 @@ end;
 
 ruleset l: Line do
   rule "home grants"
-    home[l].request & !home[l].forward
+    home[l].request & !home[l].forward & !credit_wait
     & (KEEP_H2 = 0 | !home[l].writeback)
     & forward_credits_used() < QUEUE_CREDITS
     & (home[l].directory = HomeOwned
@@ -548,24 +721,67 @@ ruleset l: Line do
 
   rule "home acknowledges writeback"
     home[l].writeback & (KEEP_H1 = 0 | !home[l].wb_waits)
-    & rx_count < RX_DEPTH
+    & rx_count < RX_DEPTH & !credit_wait
   ==>
   begin
-    if !home[l].wb_drop then
-      assert home[l].wb_version = home[l].latest "stale writeback applied over newer data";
-      home[l].memory := home[l].wb_version;
-    end;
+    close_writeback(l);
     undefine rx[rx_count];
     rx[rx_count].kind := RxAck;
     rx[rx_count].entry := home[l].wb_entry;
     rx_count := rx_count + 1;
-    home[l].writeback := false;
-    undefine home[l].wb_version;
     undefine home[l].wb_entry;
-    undefine home[l].wb_waits;
-    undefine home[l].wb_drop;
     wb_credits := wb_credits + 1;
   end;
+
+  rule "home re-issues grant"
+    home[l].grant_lost & !credit_wait
+    & forward_credits_used() < QUEUE_CREDITS
+  ==>
+  begin
+    assert home[l].memory = home[l].latest "grant carries stale data";
+    assert rx_count < RX_DEPTH "RX overflow";
+    undefine rx[rx_count];
+    rx[rx_count].kind := RxGrant;
+    rx[rx_count].line := l;
+    rx[rx_count].grant := home[l].lost_grant;
+    rx[rx_count].version := home[l].memory;
+    rx_count := rx_count + 1;
+    home[l].grant_lost := false;
+    undefine home[l].lost_grant;
+  end;
+
+  rule "home re-issues forward"
+    home[l].resend & !home[l].grant_lost & !credit_wait
+    & forward_credits_used() < QUEUE_CREDITS
+  ==>
+  begin
+    assert rx_count < RX_DEPTH "RX overflow";
+    undefine rx[rx_count];
+    rx[rx_count].kind := RxForward;
+    rx[rx_count].line := l;
+    rx[rx_count].op := home[l].op;
+    rx_count := rx_count + 1;
+    home[l].resend := false;
+  end;
+end;
+
+-- Home retires each writeback that it received before the gateway's credit initialization without an
+-- acknowledgment, taking its data by H6. The device sends every such writeback again by D8. Home takes
+-- the initialization as soon as the old TX messages have arrived, because a later take only delays
+-- the states that follow it.
+procedure take_credit_initialization();
+begin
+  for l: Line do
+    if home[l].writeback then
+      close_writeback(l);
+      undefine home[l].wb_entry;
+    end;
+    if home[l].forward then
+      home[l].resend := true;
+    end;
+  end;
+  wb_credits := WB_CREDITS;
+  credit_wait := false;
 end;
 
 rule "home receives from TX"
@@ -579,7 +795,7 @@ begin
   tx_pop();
   switch m.kind
   case TxWriteback:
-    if home[l].directory = HomeOwned | home[l].writeback then
+    if (home[l].directory = HomeOwned & !m.copy) | home[l].writeback then
       error "writeback of a line that home does not give to the device";
     end;
     home[l].writeback := true;
@@ -587,6 +803,7 @@ begin
     home[l].wb_entry := m.entry;
     home[l].wb_waits := home[l].forward;
     home[l].wb_drop := false;
+    home[l].wb_take := home[l].directory != HomeOwned;
     home[l].directory := HomeOwned;
 
   case TxData:
@@ -606,11 +823,12 @@ begin
     else
       home[l].directory := HomeOwned;
     end;
-    home[l].forward := false;
-    undefine home[l].op;
     if home[l].writeback then
       home[l].wb_waits := false;
+      home[l].wb_take := home[l].wb_take & home[l].op = RdShared;
     end;
+    home[l].forward := false;
+    undefine home[l].op;
 
   case TxCompletion:
     if !home[l].forward then
@@ -622,7 +840,12 @@ begin
     undefine home[l].op;
     if home[l].writeback then
       home[l].wb_waits := false;
+      home[l].wb_take := false;
     end;
+  end;
+
+  if credit_wait & tx_count = 0 then
+    take_credit_initialization();
   end;
 end;
 
@@ -642,6 +865,7 @@ ruleset t: TrackerId do
     tracker[t].before_l0 := true;
     tracker[t].readers := 0;
     tracker[t].reporting := false;
+    tracker[t].copy := wb.copy;
     undefine wb;
     wb.valid := false;
   end;
@@ -688,6 +912,7 @@ ruleset t: TrackerId do
     tracker[t].before_l0 := false;
     tracker[t].readers := 0;
     tracker[t].reporting := false;
+    tracker[t].copy := skid.copy;
     invalidate_tag(skid.line);
     undefine skid;
     skid.valid := false;
@@ -844,11 +1069,12 @@ end;
 ruleset t: TrackerId do
   rule "TX sends writeback"
     tracker[t].valid & !tracker[t].sent & !tracker[t].before_l0
-    & wb_credits > 0 & tx_count < TX_DEPTH
+    & wb_credits > 0 & tx_count < TX_DEPTH & !credit_wait
   ==>
   begin
     tx_push(TxWriteback, tracker[t].line, tracker[t].version, false);
     tx[tx_count - 1].entry := t;
+    tx[tx_count - 1].copy := tracker[t].copy;
     tracker[t].sent := true;
     wb_credits := wb_credits - 1;
   end;
@@ -856,7 +1082,7 @@ end;
 
 ruleset i: IftId do
   rule "TX sends data response"
-    ift[i].state = IftData & tx_count < TX_DEPTH
+    ift[i].state = IftData & tx_count < TX_DEPTH & !credit_wait
     & (!ift[i].drop | KEEP_DROP_AFTER_WB = 0 | tracker[ift[i].entry].sent)
   ==>
   var t: TrackerId;
@@ -875,7 +1101,7 @@ ruleset i: IftId do
   end;
 
   rule "TX sends completion"
-    ift[i].state = IftCompletion & tx_count < TX_DEPTH
+    ift[i].state = IftCompletion & tx_count < TX_DEPTH & !credit_wait
   ==>
   begin
     tx_push(TxCompletion, ift[i].line, 0, false);
@@ -899,14 +1125,24 @@ ruleset l: Line do
     (device[l].state = DevShared | device[l].state = DevExclusive) & !wb.valid
   ==>
   begin
-    wb.valid := true;
-    wb.marker := false;
-    wb.line := l;
-    wb.version := device[l].version;
+    present_writeback(l, device[l].version, false);
     device_drop(l, DevInvalid);
-    if DEVICE_REFILL_AFTER_DONE = 1 then
-      device[l].writeback_open := true;
-    end;
+  end;
+
+  rule "device writes back kept line"
+    device[l].kept & !wb.valid
+  ==>
+  begin
+    present_writeback(l, device[l].kept_version, true);
+    end_keep(l);
+  end;
+
+  rule "device writes back again"
+    device[l].rewrite & marker_owed & !wb.valid
+  ==>
+  begin
+    present_writeback(l, device[l].written, true);
+    device[l].rewrite := false;
   end;
 
   rule "device requests upgrade"
@@ -922,8 +1158,10 @@ end;
 
 ruleset l: Line; g: Grant do
   rule "device requests line"
-    device[l].state = DevInvalid & !home[l].request
-    & device_occupancy() < WAY_COUNT & !device[l].writeback_open
+    device[l].state = DevInvalid & !home[l].request & !device[l].kept
+    & device_occupancy() < WAY_COUNT
+    & (!device[l].writeback_open
+       | (KEEP_D7 = 0 & !device[l].written_copy))
   ==>
   begin
     device[l].state := DevFill;
@@ -939,26 +1177,46 @@ ruleset i: IftId do
     & (KEEP_D1 = 1 | (snoop_count > 0 & snoop_order[0] = i))
     & device_may_answer(i)
   ==>
-  var l: Line;
+  var present: boolean;
+      version: Version;
   begin
-    l := ift[i].line;
     snoop_order_remove(i);
-    if device_holds(l) then
+    device_answer(i, ift[i].line, ift[i].op, false, present, version);
+    if present & KEEP_G2 = 0 then
+      early_responses[ift[i].line].valid := true;
+      early_responses[ift[i].line].version := version;
+      undefine ift[i];
+      ift[i].state := IftFree;
+    elsif present then
       ift[i].state := IftData;
-      ift[i].version := device[l].version;
+      ift[i].version := version;
       ift[i].drop := false;
-      if ift[i].op = RdOwn then
-        if device[l].state = DevUpgrade then
-          device_drop(l, DevFill);
-        else
-          device_drop(l, DevInvalid);
-        end;
-      elsif device[l].state = DevExclusive then
-        device[l].state := DevShared;
-      end;
     else
       ift[i].state := IftParked;
     end;
+  end;
+
+  -- The gateway discards the answer to a snoop of the old epoch
+  rule "device answers snoop of the old epoch"
+    old_snoops[i].valid & device_may_answer_line(old_snoops[i].line)
+  ==>
+  var present: boolean;
+      version: Version;
+  begin
+    device_answer(i, old_snoops[i].line, old_snoops[i].op, true, present, version);
+    undefine old_snoops[i];
+    old_snoops[i].valid := false;
+  end;
+end;
+
+ruleset l: Line do
+  rule "TX sends early data response"
+    early_responses[l].valid & tx_count < TX_DEPTH & !credit_wait
+  ==>
+  begin
+    tx_push(TxData, l, early_responses[l].version, false);
+    undefine early_responses[l];
+    early_responses[l].valid := false;
   end;
 end;
 
@@ -974,7 +1232,7 @@ begin
   case CmpWritebackDone:
     tracker[m.entry].reporting := false;
     try_free(m.entry);
-    device[m.line].writeback_open := false;
+    end_writeback(m.line);
 
   case CmpGrantInstalled:
     if HOLD_PER_SET = 1 then
@@ -999,41 +1257,108 @@ begin
 
   case CmpResetDone:
     marker_owed := true;
+
+    -- Answer the remaining snoops of the old epoch at once and change no line for them, because
+    -- the device may be granted their lines again. Their kept lines wait for the flush.
+    if KEEP_OLD_EPOCH_IDLE = 1 then
+      undefine old_snoops;
+      for i: IftId do
+        old_snoops[i].valid := false;
+      end;
+    end;
   end;
 end;
 
 rule "device sends flush marker"
   marker_owed & !wb.valid
   & (KEEP_D5 = 0 | forall l: Line do !device[l].before_reset end)
+  & (forall l: Line do !device[l].rewrite & !device[l].kept end)
 ==>
 begin
   wb.valid := true;
   wb.marker := true;
+  undefine wb.copy;
   marker_owed := false;
 end;
 
--- Core reset (gateway alone, with no transaction in flight at the gateway)
+-- Core reset (gateway alone, at any time)
 
 rule "core reset"
-  resets < RESET_LIMIT & rx_count = 0 & tx_count = 0 & cmp_count = 0
-  & !skid.valid & !marker_owed
-  & (forall i: IftId do ift[i].state = IftFree end)
-  & (forall t: TrackerId do !tracker[t].valid end)
-  & (forall l: Line do !home[l].forward end)
+  resets < RESET_LIMIT
+  & (forall i: IftId do !old_snoops[i].valid end)
 ==>
 begin
+  -- Mark the grants that home must send again
+  for k: RxIndex do
+    if k < rx_count then
+      if rx[k].kind = RxGrant then
+        home[rx[k].line].grant_lost := true;
+        home[rx[k].line].lost_grant := rx[k].grant;
+      end;
+    end;
+  end;
+  for k: CmpIndex do
+    if k < cmp_count then
+      if cmp[k].kind = CmpGrantInstalled then
+        home[cmp[k].line].grant_lost := true;
+        home[cmp[k].line].lost_grant := cmp[k].grant;
+      end;
+    end;
+  end;
+
+  -- Keep the snoops that the device has seen, in the old epoch
+  for i: IftId do
+    if ift[i].state = IftSnoop & snoop_presented(i) then
+      old_snoops[i].valid := true;
+      old_snoops[i].line := ift[i].line;
+      old_snoops[i].op := ift[i].op;
+    end;
+  end;
+
+  -- Clear the gateway
+  undefine rx;
+  rx_count := 0;
   undefine tags;
   for w: Way do
     tags[w].valid := false;
   end;
-  recovery := true;
-  resets := resets + 1;
-  undefine cmp[0];
+  undefine tracker;
+  for t: TrackerId do
+    tracker[t].valid := false;
+  end;
+  undefine ift;
+  for i: IftId do
+    ift[i].state := IftFree;
+  end;
+  undefine snoop_order;
+  snoop_count := 0;
+  undefine skid;
+  skid.valid := false;
+  undefine early_responses;
+  for l: Line do
+    early_responses[l].valid := false;
+  end;
+  undefine cmp;
   cmp[0].kind := CmpResetDone;
   cmp_count := 1;
+  recovery := true;
+  credit_wait := true;
+  wb_credits := 0;
+  resets := resets + 1;
+  if tx_count = 0 then
+    take_credit_initialization();
+  end;
+
+  -- Mark what the device must write back after the reset-done report
   for l: Line do
     if device_holds(l) then
       device[l].before_reset := true;
+    end;
+    if device[l].kept then
+      device[l].kept_old := true;
+    end;
+    if device[l].writeback_open & !(wb.valid & !wb.marker & wb.line = l) then
+      device[l].rewrite := true;
     end;
   end;
 end;
@@ -1089,5 +1414,9 @@ liveness "gateway and home drain"
      !home[l].forward & !home[l].writeback & !home[l].request
      & device[l].state != DevFill & device[l].state != DevUpgrade
    end)
+  & (forall l: Line do
+       !home[l].grant_lost & !home[l].resend & !device[l].rewrite & !early_responses[l].valid
+     end)
   & (forall t: TrackerId do !tracker[t].valid end)
-  & !wb.valid & !marker_owed & rx_count = 0 & tx_count = 0 & cmp_count = 0;
+  & (forall i: IftId do !old_snoops[i].valid end)
+  & !wb.valid & !marker_owed & !credit_wait & rx_count = 0 & tx_count = 0 & cmp_count = 0;
