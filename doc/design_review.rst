@@ -353,16 +353,16 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
        and entry 5 is not reused. A core reset then writes X back twice, with the new and the kept data, and
        home can take the stale copy last.
      - high
-     - D9 ends the keeping at a grant-installed report of the line (home grants no line while a forward of it is
+     - D9 keeps only a line given up from Exclusive, since memory holds a Shared copy, and ends the keeping at a grant-installed report of the line (home grants no line while a forward of it is
        open, H5) and when a writeback of the kept data is accepted, after which D8 covers it.
-     - core_reset (a grant of a kept line, then a core reset; fails with tests/cases/device_keeps_after_grant.patch)
+     - core_reset (a grant of a kept line, then a core reset; fails with tests/cases/device_keeps_after_grant.patch); model ``kept_under_upgrade``
      - closed: release run 46
    * - R40
      - With a one-bit epoch, a snoop after a second core reset carries the epoch of the answer again and would
        release a kept line whose data response the first reset lost.
      - high
      - D9 releases a kept line only by a snoop with no reset-done report between the answer and that snoop.
-     - core_reset (every in-flight entry reused in the new epoch while the flush waits; fails with tests/cases/device_releases_across_reset.patch)
+     - core_reset (every in-flight entry reused in the new epoch while the flush waits; fails with tests/cases/device_releases_across_reset.patch); model ``entry_reused_early`` (G2)
      - closed: release run 46
    * - R41
      - After a reset-done report, a forward re-issued for a kept line before its flush writeback is presented is
@@ -371,14 +371,14 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
      - high
      - D10: from the reset-done report until its writeback is presented, a line that D8 or D9 writes back counts
        as a writeback queued inside the device (D2) and is answered present with the kept data.
-     - core_reset (re-issues in recovery with the flush held; fails with tests/cases/device_drops_given_up_line.patch)
+     - core_reset (re-issues in recovery with the flush held; fails with tests/cases/device_drops_given_up_line.patch); model ``kept_line_answered_absent``
      - closed: release run 46
    * - R42
      - An answer given after a reset to a snoop of the previous epoch is discarded by the gateway. A device that
        answers it present gives up a line that it has since been granted again, and the data is lost.
      - high
      - D11: the device answers such snoops absent and changes no line for them.
-     - core_reset (an old-epoch snoop answered after the reset-done report; fails with tests/cases/device_answers_old_snoop.patch)
+     - core_reset (an old-epoch snoop answered after the reset-done report; fails with tests/cases/device_answers_old_snoop.patch); model ``old_epoch_snoop_acts``
      - closed: release run 46
    * - R43
      - A forward lost in a core reset never completes, so H1 holds the acknowledgment of the line's flush
@@ -388,7 +388,7 @@ variants of ``make -C model``, and names ending in ``.py`` are the project's scr
        not acknowledged at the reset (D8 sends them again), and re-issues a lost forward only after
        acknowledging a writeback of its line that reached it first, serving the request from memory when that
        writeback made the line home's.
-     - core_reset (flush writebacks reach home before the re-issue; fails with tests/cases/home_serves_before_ack.patch)
+     - core_reset (flush writebacks reach home before the re-issue; fails with tests/cases/home_serves_before_ack.patch); model ``messages``
      - closed: release run 46
    * - R44
      - Rule 6 does not say when a drop-flagged response is ready. Picked before its own writeback has left, it
