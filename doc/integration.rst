@@ -59,8 +59,9 @@ any order.
 ``core_rst_n``
    All transactions in flight in the block are lost, and home must re-issue the forwards and grants that it
    lost as part of the link's own recovery. ``rx_fclk`` may be stopped. After release, wait for the
-   reset-done report on ``cmp_*``. The device then writes back the lines that it held and every line whose
-   writeback-done report it had not received, and sends its flush marker. Home answers the block's credit
+   reset-done report on ``cmp_*``. The device then writes back the lines that it held, every line whose
+   writeback-done report it had not received and every line that it gave up from Exclusive in a present
+   answer and still keeps, and sends its flush marker. Home answers the block's credit
    initialization with its own.
 
 ``cfg_rst_n``
@@ -226,19 +227,22 @@ SPEF with its own netlist and layout.
 Device and host rules
 =====================
 
-The device must keep rules D1 to D8 and home rules H1 to H5 of Forecourt-HFG interface, section Device and
-home rules, and the block keeps rule G1. For the device this means that its snoop handling takes 64
+The device must keep rules D1 to D11 and home rules H1 to H7 of Forecourt-HFG interface, section Device and
+home rules, and the block keeps rules G1 and G2. For the device this means that its snoop handling takes 64
 outstanding snoops and answers them in any order, and that a line counts as evicted only once its writeback
 is presented on ``wb_*``. Its evictions must be accepted before it asks for the replacement line, and it
 waits for the grant-installed report before it uses a granted line. It keeps each written-back line until
 the writeback-done report, requests that line again only after that report, and never holds ``cmp_ready``
-low while it waits on another interface. For home it means that it sends forwards and grants only against
+low while it waits on another interface. It also keeps the data of each Exclusive line that it gives up in a
+present RdOwn or Inv answer until the block reuses that snoop's in-flight entry, so that a core reset cannot
+lose the line, which costs at most 64 lines of storage per epoch. For home it means that it sends forwards and grants only against
 the block's queue credits, keeps one forward of a line open at a time, and acknowledges a writeback only
 after it has completed the earlier forwards of that line and before it grants the line again. To sustain
 one forward per cycle, the link and host must bring the next forward to the RX pins within about 5.6 core
 cycles of the TX flit that returned its credit, with ``CREDIT_BATCH`` at its reset value of 2
 (Forecourt-HFG specification, section TX budget and throughput). After a core reset home re-issues what the
-block lost. The block counts a broken rule that it can see as a protocol error
+block lost, counts the lost forwards as completed, and drops the data of a writeback whose line is no
+longer the device's. The block counts a broken rule that it can see as a protocol error
 in its registers.
 
 Supplies
