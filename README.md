@@ -5,58 +5,92 @@ directory forwards read-shared, read-own and invalidate requests for device-owne
 four RX lanes. The gateway looks each one up in its owned-line tags and its writeback race tracker,
 snoops the device on the east edge when the device holds the line, and returns the line or a
 completion to home over four TX lanes. It also carries the device's writebacks to home. The block is
-one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with ten SRAM macros and 51,374
+one flat level, `hfg`, in ASAP7 at 1.0625 GHz at the slow corner, with ten SRAM macros and 51,403
 instances after layout, fill and taps left out (504 spare cells and 28 ties among them).
 
-<img src="runs/images/run42_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges, clock root and the 28 spare clusters (run 42)">
+<img src="runs/images/run45_floorplan.png" width="300" alt="Floorplan of hfg: SRAMs, registers by unit, pin edges, clock root and the 28 spare clusters (run 45)">
 
-**Status: SIGNOFF PASS, release 1.4.** The figures below come from the layout of commit `5c9e426`
-(run 42). Run 43, the release run of tag `v1.4` (commit `62353a2`, whose flow is `5c9e426`'s), rebuilt it
-from a clean checkout with an empty build and home folder: the same final DEF byte for byte, SIGNOFF
-PASS with 28 groups and the record compared (the lock was not applicable there, with no `../shared`
-beside the clone, and passed in run 42 on the same limits), both readbacks and every project check
-passed, and `make signoff` and `make views` exited 0. The rows marked
-"sign-off" come from the sign-off command, the rest from the project's scripts in `scripts/` on the
-same final layout. Every target of the specification and every goal of the release is met; what
-stays open is listed in `signoff/pending`.
+**Status: SIGNOFF PASS, release 1.5.** The figures below come from run 46, the release run of tag
+`v1.5` (commit `1f00a6a`): a clean clone with an empty build and home folder, in which `make signoff`
+(with `--record`) and then `make views` exited 0 after 101 minutes. Its final DEF is run 45's byte for
+byte. The sign-off command gave SIGNOFF PASS with 28 groups, the lock compared; both readbacks and every
+project check passed. The rows marked "sign-off" come from the sign-off command, the rest from the
+project's scripts in `scripts/` on the same final layout. Every target of the specification and every
+goal of the release is met; what stays open is listed in `signoff/pending`.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
-| core_clk period at SS, setup slack | 941 ps, >= 10 ps | +33.3 ps | 42, `5c9e426` (sign-off `slack`) |
-| Hold slack, func and shift at FF | >= 5 ps | +6.8 ps | 42, `5c9e426` (sign-off `slack`) |
-| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 42, `5c9e426` (sign-off `bench`) |
-| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 42, `5c9e426` (sign-off `bench`) |
-| RX pins to snoop request, no contention | <= 10 cycles | 8.97 | 42, `5c9e426` (sign-off `bench`) |
-| The same, behind a grant of another set | <= 10 cycles | 8.78 | 42, `5c9e426` (bench, races run) |
-| Forwards per cycle, host 5 cycles late with its credits | >= 1.0 | 1.0 | 42, `5c9e426` (bench, banks run) |
-| core_clk skew over registers and SRAMs, SS / FF | 80 ps | 62.1 / 41.6 ps | 42, `5c9e426` |
-| core_clk insertion, SS / FF | 350 ps | 323.8 / 186.3 ps | 42, `5c9e426` |
-| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 2.3 / 2.4 ps | 42, `5c9e426` |
-| TX lane window, worst lane, SS / FF | 50 ps | 12.0 / 6.9 ps | 42, `5c9e426` |
-| TX window centre from tx_fclk, SS / FF | +-80 ps | -12.8 / +5.1 ps | 42, `5c9e426` |
-| Utilization | 53% (52.5% to 53.5%) | 52.76% | 42, `5c9e426` |
-| Die, and height over width | <= 39,800 um2, about 1.4 | 39,044 um2, 1.39 | 42, `5c9e426` |
-| SLVT share of cells | <= 25% | 1.1% | 42, `5c9e426` |
-| Flops behind clock gates (the 56 spare flops, unclocked, left out) | >= 85% | 97.4% | 42, `5c9e426` |
-| Idle power over full-load power, TT (0.7 V, 25 C) | <= 15% | 11.2% (1.050 / 9.344 mW) | 42, `5c9e426` |
-| Idle power over full-load power, SS (0.63 V, 100 C) | <= 15% | 14.4% (1.121 / 7.758 mW) | 42, `5c9e426` |
-| Hold buffers (release goal) | <= 1,750 | 1,613 | 42, `5c9e426` (instance report) |
-| Spare cells: count, mix, tied inputs, open outputs, no scan chain or clock net | the plan | 28 clusters, 532 cells with ties | 42, `5c9e426` (`check-spares`) |
-| Spare reach: every placed cell to a spare flop, Manhattan | <= 55 um | 47.6 um | 42, `5c9e426` (`check-spares`) |
-| Static IR drop, VDD / VSS (estimate) | 2% | 1.32% / 1.28% | 43, `62353a2` (release run) (sign-off `ir`) |
-| DRC, LVS, routing | clean | passed | 43, `62353a2` (release run) (sign-off) |
-| Clock trunk rule kept on M5 and M6 | >= 95% of the wire | 99.8% / 99.6% (core_clk / cfg_clk) | 42, `5c9e426` |
-| Scan shift through all 16 chains | every chain | passed | 42, `5c9e426` |
-| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 42, `5c9e426` |
-| Outputs known in a four-state netlist run, epoch initialized | none unknown | 0 unknown | 42, `5c9e426` |
-| Race tracker child gates inside the root gate | no violation | 0 (races, core reset runs) | 42, `5c9e426` |
-| Hand-off SDC read back, by port budget group and register paths | 1.0 ps | 48 rows within 0.01 ps | 43, `62353a2` (release run) |
-| Liberty views read back against the layout | no difference beyond 5 ps unexplained | passed at SS, TT and FF; with a driver on `core_clk`, 21 figures 5.0 to 5.1 ps (explained, listed) | 43, `62353a2` (release run) |
-| Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed (mutants: all 29 of 30, control 20 of 20; the survivor is proved unobservable and listed) | 42, `5c9e426` (sign-off) |
+| core_clk period at SS, setup slack | 941 ps, >= 10 ps | +32.0 ps | 46, `1f00a6a` (sign-off `slack`) |
+| Hold slack, func and shift at FF | >= 5 ps | +5.8 ps | 46, `1f00a6a` (sign-off `slack`) |
+| Forwards per core cycle (workload run) | >= 1.0 | 1.0 | 46, `1f00a6a` (sign-off `bench`) |
+| 64-byte responses per core cycle on TX | >= 0.5 | 0.5 | 46, `1f00a6a` (sign-off `bench`) |
+| RX pins to snoop request, no contention | <= 10 cycles | 8.97 | 46, `1f00a6a` (sign-off `bench`) |
+| The same, behind a grant of another set | <= 10 cycles | 8.97 | 46, `1f00a6a` (bench, races run) |
+| Forwards per cycle, host 5 cycles late with its credits | >= 1.0 | 1.0 | 46, `1f00a6a` (bench, banks run) |
+| Data responses beside a stream of 160 writebacks | alternate, no idle turn | passed, longest wait 59 cycles | 46, `1f00a6a` (bench, stalls run) |
+| Line of a present RdOwn or Inv answer across a core reset | never lost | passed | 46, `1f00a6a` (bench, core reset run; model) |
+| core_clk skew over registers and SRAMs, SS / FF | 80 ps | 47.3 / 41.4 ps | 46, `1f00a6a` |
+| core_clk insertion, SS / FF | 350 ps | 311.3 / 184.3 ps | 46, `1f00a6a` |
+| rx_fclk spread, worst lane / all lanes, SS | 25 / 50 ps | 6.6 / 6.6 ps | 46, `1f00a6a` |
+| TX lane window, worst lane, SS / FF | 50 ps | 11.4 / 7.8 ps | 46, `1f00a6a` |
+| TX window centre from tx_fclk, SS / FF | +-80 ps | -10.4 / +3.1 ps | 46, `1f00a6a` |
+| Utilization | 53% (52.5% to 53.5%) | 52.81% | 46, `1f00a6a` |
+| Die, and height over width | <= 39,800 um2, about 1.4 | 39,044 um2, 1.39 | 46, `1f00a6a` |
+| SLVT share of cells | <= 25% | 1.1% | 46, `1f00a6a` |
+| Flops behind clock gates (the 56 spare flops, unclocked, left out) | >= 85% | 97.4% | 46, `1f00a6a` |
+| Idle power over full-load power, TT (0.7 V, 25 C) | <= 15% | 10.7% (1.020 / 9.496 mW) | 46, `1f00a6a` |
+| Idle power over full-load power, SS (0.63 V, 100 C) | <= 15% | 14.0% (1.108 / 7.889 mW) | 46, `1f00a6a` |
+| Hold buffers (goal of release 1.4) | <= 1,750 | 1,263 | 46, `1f00a6a` (instance report) |
+| Spare cells: count, mix, tied inputs, open outputs, no scan chain or clock net | the plan | 28 clusters, 532 cells with ties | 46, `1f00a6a` (`check-spares`) |
+| Spare reach: every placed cell to a spare flop, Manhattan | <= 55 um | 51.1 um | 46, `1f00a6a` (`check-spares`) |
+| Static IR drop, VDD / VSS (estimate) | 2% | 1.33% / 1.29% | 46, `1f00a6a` (sign-off `ir`) |
+| DRC, LVS, routing | clean | passed | 46, `1f00a6a` (sign-off) |
+| Clock trunk rule kept on M5 and M6 | >= 95% of the wire | 99.8% / 99.5% (core_clk / cfg_clk) | 46, `1f00a6a` |
+| Scan shift through all 16 chains | every chain | passed | 46, `1f00a6a` |
+| Control outputs known after each reset (four-state) | none unknown | 0 unknown | 46, `1f00a6a` |
+| Outputs known in a four-state netlist run, epoch initialized | none unknown | 0 unknown | 46, `1f00a6a` |
+| Race tracker child gates inside the root gate | no violation | 0 (races, core reset runs) | 46, `1f00a6a` |
+| Hand-off SDC read back, by port budget group and register paths | 1.0 ps | 48 rows within the limit | 46, `1f00a6a` |
+| Liberty views read back against the layout | no difference beyond 5 ps unexplained | passed at SS, TT and FF; with a driver on `core_clk`, 1,433 figures at SS 5 to 6.2 ps (explained, listed) | 46, `1f00a6a` |
+| Bench, coverage, mutants, gate simulation, equivalence | sign-off bars | passed (mutants: all 29 of 30, control 20 of 20; the survivor is proved unobservable and listed) | 46, `1f00a6a` (sign-off) |
 
 SRAM power and every timing path through an SRAM rest on the kit's typical-only SRAM views and are
-estimates. `runs/README.rst` has every run, and `runs/run38_43_spares.rst` the record behind these
+estimates. `runs/README.rst` has every run, and `runs/run44_46_tx_turns.rst` the record behind these
 figures.
+
+## Release 1.5
+
+The release is tag `v1.5`, commit `1f00a6a` (layout of run 45, release run 46). It keeps the 1.1
+outline and pin positions, so the LEF is unchanged. What changed:
+
+- TX turns. A writeback header goes only when no data response is picked or the last of the two to
+  leave was a data response, so a response that a forward buffer write holds back for a cycle keeps its
+  turn, and the writeback buffer writes no row while a response from it is picked. Release 1.4 let
+  writebacks take two of every three turns under a stream of device evictions, and once a drop-flagged
+  response was picked, 95 writebacks left in a row while data responses waited up to about 680 cycles
+  (specification, section TX budget and throughput). This is the only RTL change (`51bae99`), made
+  after the freeze for that failing case and reviewed with the rules below (design review R39 to R50).
+- Lines of present answers across a core reset. The device keeps the line that it gives up from
+  Exclusive in a present RdOwn or Inv answer until its in-flight entry comes back in a snoop of the same epoch, a grant of the line is
+  installed or a writeback of it is accepted, writes kept lines back in the flush after a reset, and
+  answers them present in recovery; home drops writebacks whose line is no longer the device's and
+  counts forwards lost in a reset as completed (interface, rules D9 to D11, G2, H5 to H7). In release
+  1.4 a core reset between such an answer and its data response lost the line. The gateway's RTL is
+  unchanged for this; the message model now lets the core reset fall in traffic and checks the rules.
+- Documents. Ten corrections at the ports (RX acceptance edges after a core reset, the TX budget's
+  writeback term and credit-return rule, the answer-to-pins time, `wb_ready` around the reset-done
+  report, the in-flight table's index writes and a read pending at `cfg_rst_n`, a flit captured before
+  `rx_fclk` stops, the `cfg_rst_n` edge cases and the grant report slots).
+- Testbench. A case at the end of the stalls run drives the TX turns against 160 back-to-back evictions,
+  and cases at the end of the core reset run drive resets a cycle after present answers; both fail on
+  release 1.4.
+- Flow. Global routing passes an edge used exactly to its capacity (the router counts no overflow
+  there), and the spare-cell clusters are pulled toward the farthest cells (reach 51.1 um, where run 44
+  gave 65.8 um).
+
+No ECO script or metal patch of an earlier release applies to this layout: release 1.5 is a new layout
+run from synthesis, and earlier releases had none. The LEF comes from the unchanged outline, pin
+settings and ports; it was not compared byte for byte with a rebuild of release 1.4.
 
 ## Release 1.4
 
@@ -171,7 +205,7 @@ those of 1.1, 1.2 or 1.3.
 - The flow's own extraction leaves out via resistance, so after the routed ECO the flow reads hold
   about 3 ps better than sign-off on the 512-bit line paths. The ECO repairs to 10 ps for that reason.
   The hand-off SPEF is extracted with via resistance and reads sign-off's figures.
-- The idle-power ratio at SS is 14.4% (run 42), 0.6 points under the limit. What still runs at idle is
+- The idle-power ratio at SS is 14.0% (run 46), 1.0 point under the limit. What still runs at idle is
   mostly clock: the RX tree and the clock pins of the 264 capture registers, the 46 ungated registers on
   `core_clk` (32 of which could have gates, as the specification says, but the trial in run 34 cost a
   level of the clock tree), and the tree to the 24 gates on `core_clk` itself.
@@ -179,12 +213,23 @@ those of 1.1, 1.2 or 1.3.
   keep 25 ps of setup slack (18.3 ps in run 36). XOR2 and XNOR2 do not become RVT, because the flow's
   two-corner timing drops the extra arcs of their FF RVT views and would read up to 10 ps too much hold
   slack at FF (specification, section Power and test).
-- 1,613 hold buffers (run 42) meet the goal of 1,750, but 409 of them sit on the writeback bus from
-  `wb_if` to `wb_buffer`, register to register with one inverter between: the buffer's branch passes
-  two clock gates (`u_buffer_root_gate` and its data gate) against one on the `wb_if` side, and the tree
-  builder balances the branches below the gates, so the bus meets hold at FF with about 9 ps, under the
-  routed ECO's 10 ps margin. This class moved from 69 (run 36) to 534 (run 40) with the tree alone.
-  248 more sit behind the rx lanes' reset gates and serve shift mode only (`signoff/pending`).
+- The hold buffers move with the clock tree, which the tree builder lays out differently after small
+  changes: the register-to-register class was 409 in run 42 (the writeback bus from `wb_if` to
+  `wb_buffer`, whose buffer branch passes two clock gates) and is 16 in run 46. 41 buffers behind the rx
+  lanes' reset gates serve shift mode only (`signoff/pending`).
+- The hold slack in sign-off is +5.8 ps at FF (run 46) against the bar of 5 ps, 1.0 ps less than
+  release 1.4.
+- The testbench's device model keeps the lines that it gives up from Shared in a present RdOwn or Inv
+  answer too, which rule D9 does not ask, and releases them at the line's grant report. The message
+  model shows (`kept_under_upgrade`) that a device which writes such a copy back around its own
+  upgrade's grant leaves a line without its tag; the bench's device never does, but it keeps more than
+  the rule.
+- A completion without data can wait behind a steady stream of data responses for as long as the
+  stream lasts, because the scheduler sends a message flit ahead of data only with four completions
+  waiting (design review R46, open: no rule was added in this release).
+- The message model checks one core reset per run, with each line written at most once; two ways only
+  at one credit and a TX FIFO of one, and G1 per set only without a reset (model README, section What
+  the models leave out).
 - The spare-cell check (`make check-spares`) expects every spare free, as placed. A layout in which an
   ECO has used spares fails it until the check is told which spares the ECO took.
 - The TX launch delay is chosen among seven cells, so the TX window's worst margin moves in steps
@@ -244,8 +289,9 @@ command's early check of the placed design, and the floorplan and scan check.
 | `make model` | the Murphi protocol models (outside CI, about 20 minutes) |
 
 `build/` holds every product and is never committed. Make it a link to a cache folder if you like.
-A whole `make signoff` took 100 minutes at eight threads on a 15-core machine in run 43 (the release
-run of 1.4), the views with their per-corner constraints and both readbacks included. `make
+A whole `make signoff` took 101 minutes at eight threads on a 15-core machine in run 46 (the release
+run of 1.5, with other jobs beside it), the views with their per-corner constraints and both readbacks
+included. `make
 test-checks` took 32 minutes on run 42's build.
 
 ## Tools
