@@ -393,6 +393,36 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 8,968
      - 51,374
+   * - 44
+     - ``3e5009f``
+     - GDS and the sign-off layout groups (SIGNOFF PARTIAL, 23 passed); every project check but the spare reach (65.8 um); the TX turn rule
+     - sign-off +30.2
+     - 0
+     - sign-off +7.9
+     - 0 (one edge at capacity)
+     - 0
+     - 8,972
+     - 51,391
+   * - 45
+     - ``20f9d3a``
+     - GDS and views; spare reach 51.1 um; its ``make signoff`` stopped after the bench and coverage passed
+     - +47.0 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - 8,984
+     - 51,403
+   * - 46
+     - ``1f00a6a``, tag ``v1.5``
+     - release run, whole ``make signoff`` with ``--record`` and ``make views`` from a clean clone: SIGNOFF PASS (28 groups, lock compared), both readbacks and every project check passed, both make calls exited 0; run 45's DEF byte for byte
+     - sign-off +32.0
+     - 0
+     - sign-off +5.8
+     - 0
+     - 0
+     - 8,984
+     - 51,403
 
 Records:
 
@@ -424,6 +454,9 @@ Records:
   readback's cause and fix, the SDC readback by group, the hold buffers by class and their causes, the
   two new testbench cases and the proof for the surviving mutant, every target against run 36, and the
   release run.
+- ``run44_46_tx_turns.rst``: release 1.5: the TX turn rule and the writeback buffer's yield, the lines of
+  present answers across a core reset and the rules that keep them, the global-route edge at capacity, the
+  spare clusters pulled toward the farthest cells, every target against run 42, and the release run.
 
 Tracker depth
 -------------
