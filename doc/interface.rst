@@ -298,8 +298,8 @@ keep these rules. The testbench's device and host models keep the device and hom
        writeback-done report had not arrived, as part of the flush of D5 and before the marker.
    * - D9
      - keeps the data of each line that it gives up from Exclusive in a present answer to a RdOwn or Inv,
-       without using it. A Shared line needs no keeping, because home's memory holds its data.
-       The line stays kept until a later snoop of the same epoch arrives with the same in-flight entry and no
+       without using it. A Shared line needs no keeping, because home's memory holds its data. The line
+       stays kept until a later snoop of the same epoch arrives with the same in-flight entry and no
        reset-done report came between (G2), until a grant-installed report of the line arrives, or until a
        writeback of the kept data is accepted, after which D8 covers it. After a reset-done report it writes
        back every line that it still keeps, as part of the flush of D5 and before the marker. It requests a
@@ -311,7 +311,8 @@ keep these rules. The testbench's device and host models keep the device and hom
        kept data, and after a RdOwn or Inv the writeback is cancelled and the line is kept again under D9.
    * - D11
      - answers absent every snoop that it received before a reset-done report and whose answer it presents
-       on ``snprsp_*`` after that report, and changes no line for such a snoop. The gateway discards these answers by their epoch.
+       on ``snprsp_*`` after that report, and changes no line for such a snoop. The gateway discards these
+       answers by their epoch.
 
 .. list-table::
    :header-rows: 1
