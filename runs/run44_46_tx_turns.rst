@@ -181,8 +181,9 @@ What failed or went unchecked
 - Run 44's whole ``make signoff`` was not run; its sign-off layout groups and project checks were. Run 45's
   ``make signoff`` was stopped after the bench, coverage and the first layout groups passed, to give the
   machine to the release run; run 46 covers the same layout.
-- ``make test-checks`` was not run on this layout, nor ``make -C model`` on the final model after the
-  interface's last wording changes (the model's own runs passed before them).
+- ``make test-checks`` ran on run 46's build after the release run: the three readback cases and 22 check
+  cases failed as expected, 0 did not (about 35 minutes). ``make -C model`` was not run again after the
+  interface's last wording changes; the model files are those of its passing runs.
 - The LEF and pin table were not compared byte for byte with a rebuild of release 1.4; the outline, pin
   settings and ports are unchanged.
 - The testbench's device model keeps Shared lines too, which D9 no longer asks (README, Known weaknesses).

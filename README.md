@@ -291,8 +291,8 @@ command's early check of the placed design, and the floorplan and scan check.
 `build/` holds every product and is never committed. Make it a link to a cache folder if you like.
 A whole `make signoff` took 101 minutes at eight threads on a 15-core machine in run 46 (the release
 run of 1.5, with other jobs beside it), the views with their per-corner constraints and both readbacks
-included. `make
-test-checks` took 32 minutes on run 42's build.
+included. `make test-checks` took about 35 minutes on run 46's build (22 cases and the three readback
+cases failed as expected, 0 did not).
 
 ## Tools
 
