@@ -771,8 +771,9 @@ The scheduler chooses each flit by the first rule that applies:
 2. Send the gateway's credit initialization, once after each core reset.
 3. Send idle flits until the host's credit initialization has arrived.
 4. Send a writeback header when a writeback with its line in the buffer and a writeback credit is ready,
-   unless a data response is picked and the last of the two to leave was a writeback. Writebacks and data
-   responses therefore alternate while both are ready.
+   and no data response is picked or writebacks have the turn. Writebacks take the turn when a data
+   response leaves while a writeback is ready, and lose it when a header leaves and at a core reset.
+   Writebacks and data responses therefore alternate while both are ready.
 5. Send a message flit when four or more completions wait.
 6. Send a data response, taking the ready in-flight entries round robin.
 7. Send a message flit with the waiting completions, or with a credit return when credits are pending.
@@ -788,8 +789,8 @@ forward buffer waits one cycle when the low half is being written, and keeps its
 so that cycle carries a message flit under rule 7 or an idle flit. A drop-flagged response becomes ready only in the
 cycle after the last flit of its writeback, so it never waits for its own writeback once picked. While a
 response from the writeback buffer is picked, that buffer writes no row, so the response starts at its turn
-however many writebacks arrive. With TX free, the first flit of a data response reaches the TX pins 8 core cycles after
-the edge that takes its present answer.
+however many writebacks arrive. With TX free, the first flit of a data response is launched at the seventh
+``core_clk`` edge after the edge that takes its present answer.
 
 The requirement's two throughput targets are measured separately, with a stream for each.
 
@@ -1662,8 +1663,8 @@ written by someone other than the RTL's author. You choose a run with the plusar
        device evicts 160 Exclusive lines back to back and home sends a RdOwn of every fourth accepted
        writeback. Writeback headers and data responses must alternate, TX may send an idle or rule-7 flit
        while a response waits only in the one cycle of a forward buffer write, and each drop-flagged
-       response must start within 392 cycles of its writeback, which is 8 cycles to the pins and 6 flits
-       for each of the 64 in-flight entries (release 1.4 fails)
+       response must start within 391 cycles of its writeback, which is 7 cycles from an answer to the
+       launch of its first flit and 6 flits for each of the 64 in-flight entries (release 1.4 fails)
    * - banks
      - Snooped invalidates over random sets that visit the four banks in turn and in one bank, messages of
        one line and of one set back to back, a grant and then a forward of its line 0 to 4 messages apart, a

@@ -40,8 +40,9 @@ response from the writeback buffer waited for ``wb_write_pending``, which a stre
 because the buffer wrote in every cycle without a sequence read and took the next staged line at once;
 the scheduler keeps one picked entry until it is sent, so every other response waited behind it.
 
-Commit ``51bae99`` lets a header win only when no response is picked or the last of the two sent was a
-data response, so a response held back by a forward buffer write waits that one cycle and keeps its turn,
+Commit ``51bae99`` lets a header win only when no response is picked or writebacks have the turn, which
+they take when a data response leaves while a writeback is ready and lose when a header leaves and at a
+core reset, so a response held back by a forward buffer write waits that one cycle and keeps its turn,
 and the writeback buffer writes no row while a response from it is picked. A drop-flagged response is
 ready only after its own writeback's last flit, so a picked one can always start. The new case at the end
 of the stalls run (160 back-to-back evictions beside a dozen waiting read hits, a RdOwn for every fourth
@@ -187,3 +188,35 @@ What failed or went unchecked
 - The LEF and pin table were not compared byte for byte with a rebuild of release 1.4; the outline, pin
   settings and ports are unchanged.
 - The testbench's device model keeps Shared lines too, which D9 no longer asks (README, Known weaknesses).
+
+Corrections after the release
+-----------------------------
+
+Two sentences of the specification (section TX budget and throughput) and the README's release notes did
+not describe release 1.5; the RTL and layout are unchanged.
+
+- Rule 4 said that a header waits while "the last of the two to leave was a writeback". The scheduler
+  gives writebacks the turn only when a data response leaves while a writeback is already ready, so a
+  writeback that becomes ready while a response is on its way waits for one more response. The rule now
+  says so. This record's paragraph on commit ``51bae99`` stated the former wording and is corrected.
+- The answer-to-pins time said that the first flit "reaches the TX pins 8 core cycles after" the edge
+  that takes the answer. A monitor added to a scratch copy of the bench (not committed) counted, over the
+  workload run at seed 1, the ``core_clk`` edges from the edge that takes a present answer to the edge
+  that launches its first flit: 7 for 319 responses, 8 for 842, up to 26 for the rest. The specification
+  now says the seventh edge.
+- The bench's turn checks in the stalls run had the same figure one edge late: a response counted as
+  waiting from the cycle after the one in which its first flit could be on the pins, and the check
+  against an early start would have failed on any response sent with TX free. With the constant at 8
+  and the turn checks on for the whole workload run (scratch copy), the run stopped at its first data
+  response: "launched its first flit at edge 7 after its present answer, earlier than the
+  specification's seventh" (the message as now worded). The constant is now 7; the drop bound becomes
+  391 cycles. The stalls run (seed 1, ``poppy sim`` as in the project's checks) passes with it::
+
+      first flit launched at edge 8 after the answer at the earliest, longest wait 42 cycles, 4 flits held by a forward buffer write
+      40 drop-flagged responses, 33 during the stream, at most 51 cycles after their writeback (bound 391)
+
+- The turn checks excuse an idle or rule-7 flit while a present answer was taken within the last seven
+  cycles, not by the forward buffer's own write. With the checks on for the whole workload run (scratch
+  copy, either constant), the run failed at cycle 5577 on a message flit sent in a cycle in which the
+  scheduler saw the forward buffer's low half busy; the checks serve the stalls run only (README, Known
+  weaknesses).

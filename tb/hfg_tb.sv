@@ -293,9 +293,10 @@ module hfg_tb;
     end
   end
 
-  // The first flit of a data response can reach the TX pins 8 cycles after the edge that takes its present
-  // answer, and the turn checks count the response as waiting from then on
-  localparam int ANSWER_TO_PINS = 8;
+  // The first flit of a data response is launched at the seventh core_clk edge after the edge that takes its
+  // present answer, and the bench, sampling TX at the falling edge of tx_fclk, sees it in the cycle that the
+  // seventh edge begins. The turn checks count the response as waiting from that cycle on.
+  localparam int ANSWER_TO_PINS = 7;
 
   // A drop-flagged response is picked within one round of the 64 in-flight entries, and each response
   // ahead of it costs its own two flits and at most one writeback of up to four
@@ -345,8 +346,8 @@ module hfg_tb;
     turn_responses++;
     if (turn_ready.exists(tag)) begin
       if (start < turn_ready[tag])
-        fail($sformatf("data response for host tag %0d reached the TX pins %0d cycles after its present answer, %s",
-                       tag, start - turn_ready[tag] + ANSWER_TO_PINS, "earlier than the specification's 8"));
+        fail($sformatf("data response for host tag %0d launched its first flit at edge %0d after its present answer, %s",
+                       tag, start - turn_ready[tag] + ANSWER_TO_PINS, "earlier than the specification's seventh"));
       if (start - turn_ready[tag] + ANSWER_TO_PINS < turn_fastest)
         turn_fastest = start - turn_ready[tag] + ANSWER_TO_PINS;
       if (start - turn_ready[tag] > turn_worst_wait) turn_worst_wait = start - turn_ready[tag];
@@ -1551,8 +1552,8 @@ module hfg_tb;
     end
     note($sformatf("%0d data responses, %0d writeback headers, %0d of them beside a waiting response", turn_responses,
                    turn_headers, turn_contested));
-    note($sformatf("answer to TX pins at least %0d cycles, longest wait %0d cycles, %0d flits held by a %s",
-                   turn_fastest, turn_worst_wait, turn_gaps, "forward buffer write"));
+    note($sformatf("first flit launched at edge %0d after the answer at the earliest, longest wait %0d cycles, %s",
+                   turn_fastest, turn_worst_wait, $sformatf("%0d flits held by a forward buffer write", turn_gaps)));
     note($sformatf("%0d drop-flagged responses, %0d during the stream, at most %0d cycles after %s %0d)",
                    turn_drops, turn_drops_in_stream, turn_worst_drop, "their writeback (bound", DROP_BOUND));
     note($sformatf("home took %0d writebacks into memory and dropped %0d stale ones", host.writebacks_taken - taken,

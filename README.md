@@ -63,8 +63,9 @@ figures.
 The release is tag `v1.5`, commit `1f00a6a` (layout of run 45, release run 46). It keeps the 1.1
 outline and pin positions, so the LEF is unchanged. What changed:
 
-- TX turns. A writeback header goes only when no data response is picked or the last of the two to
-  leave was a data response, so a response that a forward buffer write holds back for a cycle keeps its
+- TX turns. A writeback header goes only when no data response is picked or writebacks have the turn,
+  which they take when a data response leaves while a writeback is ready and lose when a header leaves
+  and at a core reset, so a response that a forward buffer write holds back for a cycle keeps its
   turn, and the writeback buffer writes no row while a response from it is picked. Release 1.4 let
   writebacks take two of every three turns under a stream of device evictions, and once a drop-flagged
   response was picked, 95 writebacks left in a row while data responses waited up to about 680 cycles
@@ -224,6 +225,11 @@ those of 1.1, 1.2 or 1.3.
   model shows (`kept_under_upgrade`) that a device which writes such a copy back around its own
   upgrade's grant leaves a line without its tag; the bench's device never does, but it keeps more than
   the rule.
+- The TX turn checks of the testbench's stalls run excuse an idle or rule-7 flit while a present answer
+  was taken within the last seven cycles, rather than by the forward buffer's own write. Turned on for
+  the whole workload run in a scratch copy of the bench, they failed at cycle 5577 on a message flit in
+  a cycle in which the scheduler saw the forward buffer's low half busy, so they serve the stalls run
+  only (run record "Runs 44 to 46", section Corrections after the release).
 - A completion without data can wait behind a steady stream of data responses for as long as the
   stream lasts, because the scheduler sends a message flit ahead of data only with four completions
   waiting (design review R46, open: no rule was added in this release).
