@@ -423,6 +423,16 @@ instances after layout without fill and taps. The pictures are in ``images/``.
      - 0
      - 8,984
      - 51,403
+   * - 47
+     - ``e9ef825``
+     - whole ``make signoff`` and ``make views`` from a clean clone after the bench's turn checks were corrected (no RTL or flow change): SIGNOFF PASS (29 groups with the record compared, lock compared), both readbacks and every project check passed, both make calls exited 0; run 46's DEF byte for byte
+     - sign-off +32.0
+     - 0
+     - sign-off +5.8
+     - 0
+     - 0
+     - 8,984
+     - 51,403
 
 Records:
 

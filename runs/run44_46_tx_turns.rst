@@ -220,3 +220,16 @@ not describe release 1.5; the RTL and layout are unchanged.
   copy, either constant), the run failed at cycle 5577 on a message flit sent in a cycle in which the
   scheduler saw the forward buffer's low half busy; the checks serve the stalls run only (README, Known
   weaknesses).
+- Run 47: a clean clone of ``e9ef825`` beside the project, with empty build and home folders, ran
+  ``make signoff`` and ``make views`` (both exit 0, 51 minutes at eight threads). The bench, gate
+  simulation, coverage and mutant groups ran with the corrected turn checks::
+
+      PASS  bench        17 of 17 items passed, 228 s
+      PASS  gatesim      24 of 24 items passed, 935 s
+      PASS  mutants      2 of 2 items passed, 1158 s
+      PASS  record       27 of 27 items passed, 0 s
+      SIGNOFF PASS hfg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+      checks: all passed
+
+  The final DEF is run 46's byte for byte (MD5 ``1152fae79c716da43b83201a85cab637``), so the layout
+  figures and picture of run 45 stand. ``make test-checks`` was not run again.

@@ -16,7 +16,10 @@ instances after layout, fill and taps left out (504 spare cells and 28 ties amon
 byte. The sign-off command gave SIGNOFF PASS with 28 groups, the lock compared; both readbacks and every
 project check passed. The rows marked "sign-off" come from the sign-off command, the rest from the
 project's scripts in `scripts/` on the same final layout. Every target of the specification and every
-goal of the release is met; what stays open is listed in `signoff/pending`.
+goal of the release is met; what stays open is listed in `signoff/pending`. Run 47 repeated the whole
+`make signoff` and `make views` on commit `e9ef825`, whose bench counts the first data flit from the
+seventh edge after its answer (no RTL or flow change): SIGNOFF PASS with 29 groups (the record compared
+too), every project check passed, and its final DEF is run 46's byte for byte.
 
 | Target | Limit | Result | Run, commit |
 | --- | --- | --- | --- |
